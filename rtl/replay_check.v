@@ -102,6 +102,8 @@ module replay_check (
     reg          s4_record;
     reg          s4_check;
     reg          s4_writer;
+    reg          s4_bank0_write;
+    reg          s4_bank1_write;
     reg          s4_ring;
     reg          s4_ring_write;
     reg  [1:0]   s4_port;
@@ -141,9 +143,10 @@ module replay_check (
     wire [127:0] rdata1;
 
     // issue rules: the write of stage 5 owns its bank, and a reader never issues right after a writer,
-    // because stage 3 can bypass only from stages 5 and 6
-    wire         bank0_write_next = s4_writer & ~s4_index[8];
-    wire         bank1_write_next = s4_writer & s4_index[8];
+    // because stage 3 can bypass only from stages 5 and 6. The bank of the coming write is decoded a
+    // stage early, since the issue arbiter after it was the top's longest path.
+    wire         bank0_write_next = s4_bank0_write;
+    wire         bank1_write_next = s4_bank1_write;
 
     reg  [3:0]   eligible;
     integer      port_number;
@@ -498,6 +501,8 @@ module replay_check (
             s4_record <= 1'b0;
             s4_check <= 1'b0;
             s4_writer <= 1'b0;
+            s4_bank0_write <= 1'b0;
+            s4_bank1_write <= 1'b0;
             s4_ring <= 1'b0;
             s4_ring_write <= 1'b0;
             wb_ack <= 1'b0;
@@ -506,6 +511,8 @@ module replay_check (
             s4_record <= s3_record;
             s4_check <= s3_check;
             s4_writer <= s3_writer;
+            s4_bank0_write <= s3_writer & ~s3_index[8];
+            s4_bank1_write <= s3_writer & s3_index[8];
             s4_ring <= s3_ring;
             s4_ring_write <= s3_ring_write;
             wb_ack <= s3_window;
