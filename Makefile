@@ -11,11 +11,11 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON := flow/lib.tcl
 
-.PHONY: all synth-port place-port views-port synth-top place-top ci-place check-floorplan outline power-sources images model unit early signoff FORCE
+.PHONY: all synth-port place-port views-port synth-top place-top ci-place check-floorplan outline power-sources images model unit early handoff signoff checks scan-shift FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place-top
+all: handoff
 
 # A stage reruns when the content of its inputs changes: its .sha file is rewritten only then.
 define content
@@ -66,8 +66,11 @@ $(PORT)/pdn.sha: $(PORT)/tap.odb FORCE
 	$(call content,$(COMMON) flow/letaba_port/pdn.tcl flow/letaba_port/setup.tcl $<)
 $(PORT)/place.sha: $(PORT)/pdn.odb FORCE
 	$(call content,$(COMMON) flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
-$(PORT)/views.sha: $(PORT)/place.odb FORCE
-	$(call content,$(COMMON) flow/views.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
+# Views come from the routed partition. CI places the top on views from the placed partition
+# (VIEW_STAGE=place), with ideal clocks and estimated wires.
+VIEW_STAGE ?= final
+$(PORT)/views.sha: $(PORT)/$(VIEW_STAGE).odb FORCE
+	$(call content,$(COMMON) flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<,$(VIEW_STAGE))
 
 PORT_VIEWS := $(PORT)/letaba_port.lef $(PORT)/letaba_port_slow.lib $(PORT)/letaba_port_typical.lib $(PORT)/letaba_port_fast.lib
 
@@ -89,7 +92,7 @@ build/%.odb: build/%.sha
 $(PORT)/views.stamp: $(PORT)/views.sha
 	@echo "letaba_port: views"
 	@for corner in slow typical fast; do \
-	  LEVEL=letaba_port BUILD_DIR=$(PORT) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(PORT)/views_$$corner.log 2>&1 || \
+	  LEVEL=letaba_port BUILD_DIR=$(PORT) VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/views.tcl > $(PORT)/views_$$corner.log 2>&1 || \
 	    { tail -20 $(PORT)/views_$$corner.log; exit 1; }; \
 	done
 	@touch $@
@@ -136,7 +139,47 @@ early: $(PORT)/place.odb $(TOP)/place.odb
 	signoff run signoff/letaba_port.toml --early $(PORT)/place.odb
 	signoff run signoff/letaba_decap.toml --early $(TOP)/place.odb
 
-signoff: place-top final-port
-	@echo "signoff: the top's clock tree and routing and the sign-off runs are not written yet" >&2
-	@exit 1
+# hand-off views of each level: GDS, netlist, SPEF for each corner, SDC and pin order, and the
+# partition's LEF and Liberty
+HANDOFF := build/handoff
+
+# one corner and mode a session; the partition's timing models are its views from flow/views.tcl
+$(HANDOFF)/%/handoff.stamp: build/%/final.gds flow/handoff.tcl flow/parasitics.tcl flow/extract.tcl
+	@echo "$*: hand-off views"
+	@for corner in slow typical fast; do for mode in func shift; do \
+	  LEVEL=$* BUILD_DIR=build/$* HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(@D) \
+	    HANDOFF_MODELS=$(if $(filter letaba_port,$*),0,1) $(OPENROAD) flow/handoff.tcl > build/$*/handoff_$${corner}_$$mode.log 2>&1 || \
+	    { tail -20 build/$*/handoff_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	@cp build/$*/final.gds $(@D)/$*.gds
+	@touch $@
+
+$(HANDOFF)/letaba_port/views.stamp: $(PORT)/views.stamp
+	@mkdir -p $(@D)
+	@cp $(PORT_VIEWS) $(@D)/
+	@touch $@
+
+handoff: $(HANDOFF)/letaba_port/handoff.stamp $(HANDOFF)/letaba_port/views.stamp $(HANDOFF)/letaba_decap/handoff.stamp
+
+# Both levels to GDS, the hand-off views, the sign-off runs and the project's own checks. Every
+# step runs, and the target fails if any of them did.
+signoff: handoff
+	@status=0; \
+	for level in letaba_port letaba_decap; do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+scan-shift: $(PORT)/final.v $(TOP)/final.v
+	tests/scan_shift/run.sh
+
+checks:
+	@status=0; \
+	scripts/own_checks.sh build/signoff/letaba_port build/signoff/letaba_decap || status=1; \
+	tests/scan_shift/run.sh || status=1; \
+	tests/xcheck/run.sh || status=1; \
+	tests/divider_phase/run.sh || status=1; \
+	for level in letaba_port letaba_decap; do \
+	  CHECK_DB=build/$$level/final.odb LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 include flow/route.mk

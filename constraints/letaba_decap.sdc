@@ -76,9 +76,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core ring_clk scan_clk}]
+# drivers and loads; the hand-off timing models are written without drivers
+if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core ring_clk scan_clk}]
+}
 set_load 2.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

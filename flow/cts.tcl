@@ -8,13 +8,14 @@ set_parasitics_model
 # legal placement and design rules before the tree
 estimate_parasitics -placement
 repair_design
-set_placement_padding -global -left 1 -right 1
+legalizer_padding
 detailed_placement
 estimate_parasitics -placement
 write_summary placed
 
-# clock tree
+# clock tree, after the level's own preparation, such as sinks that join the tree later
 repair_clock_inverters
+if {[file exists $flow_dir/$level/pre_tree.tcl]} { source $flow_dir/$level/pre_tree.tcl }
 # no non-default rule on the tree, because timing repair on such trees stopped with ODB-0445
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none

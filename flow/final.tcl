@@ -1,5 +1,5 @@
 source [file dirname [info script]]/lib.tcl
-load_stage route
+load_stage eco
 
 # fill every row, in the flavour of each gap's neighbours; decaps could break spacing to the routed wires
 set fillers {}

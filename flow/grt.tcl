@@ -7,9 +7,7 @@ read_constraints func
 set_parasitics_model
 set_propagated_clock [all_clocks]
 
-# layers
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+routing_layers
 set congestion $build_dir/reports/congestion.rpt
 file mkdir $build_dir/reports
 
@@ -20,10 +18,10 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 estimate_parasitics -global_routing
 write_summary routed
 
-# repair on global-route parasitics
-set setup_margin 10
+# repair on global-route parasitics; sign-off read 13 ps at SS where this stage gave 11.5 (r08)
+set setup_margin 30
 set hold_margin 10
-set_placement_padding -global -left 1 -right 1
+legalizer_padding
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -12,7 +12,7 @@ write_summary unrepaired
 # Fast-corner hold without margin: at 10 ps nearly every scan input counted, and the 4,837
 # buffers did not legalise. Setup is judged again at the slow corner after global routing.
 set hold_margin 0
-set_placement_padding -global -left 1 -right 1
+legalizer_padding
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement

@@ -4,6 +4,7 @@ if {[info exists ::env(PLATFORM_DIR)]} { set kit_dir $::env(PLATFORM_DIR) }
 set level $::env(LEVEL)
 set build_dir [file normalize $::env(BUILD_DIR)]
 source $flow_dir/$level/setup.tcl
+if {![info exists placement_padding]} { set placement_padding 1 }
 
 set vt_tag {LVT L RVT R SLVT SL}
 set corner_tag {slow SS typical TT fast FF}
@@ -88,6 +89,33 @@ proc read_constraints {{mode func}} {
   if {[llength $misses]} {
     flow_fail "[llength $misses] constraint(s) in $sdc_file match nothing in mode $mode"
   }
+}
+
+proc legalizer_padding {} {
+  global placement_padding
+  set_placement_padding -global -left $placement_padding -right $placement_padding
+}
+
+proc routing_layers {} {
+  global top_layer
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
+
+proc extract_layout {} {
+  global kit_dir
+  # The technology LEF gives the cuts no resistance, and on short nets the vias are most of it, so
+  # extraction takes the kit's via figures (kilohms in its RC script).
+  set in [open $kit_dir/setRC.tcl]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $in
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 }
 
 proc set_parasitics_model {} {

@@ -8,9 +8,16 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/stitch.tcl
 global_connect
 
-# chain ends and other long nets that placement left unbuffered
+# A buffer at every port. buffer_ports skips inputs under case analysis, and repair leaves the
+# scan enable's nets alone while it is held, so the scan controls are freed until the constraints
+# are read again below.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# chain ends, the scan enable's tree and other long nets
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+read_constraints func
 
 # Repair buffers sit where they were made, in SRAM halos too, so the cells are legalized before
 # timing repair and again after it.

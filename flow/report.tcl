@@ -8,7 +8,7 @@ read_constraints func
 set_parasitics_model
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+source $flow_dir/parasitics.tcl
+read_layout_parasitics final
 write_summary final_$::env(REPORT_CORNER)
 report_stage final_$::env(REPORT_CORNER)

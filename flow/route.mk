@@ -1,45 +1,65 @@
-# partition stages after placement; the main Makefile includes this file
+# stages after placement, for either level; the main Makefile includes this file
 ORFS_UTIL := $(KIT)/../../util
-PORT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PORT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_MACRO_LEF := $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram_256x128.lef $(PORT)/letaba_port.lef
+# the kit ships the SRAMs without a layout, so their cells stay empty in the GDS
+TOP_MACRO_GDS := $(PORT)/final.gds
 
-.PHONY: cts-port hold-port grt-port route-port final-port
+.PHONY: cts-port hold-port grt-port route-port final-port cts-top hold-top grt-top route-top final-top
 
-$(PORT)/cts.sha: $(PORT)/place.odb FORCE
-	$(call content,$(COMMON) flow/corners.tcl flow/cts.tcl flow/letaba_port/clock.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
-$(PORT)/hold.sha: $(PORT)/cts.odb FORCE
-	$(call content,$(COMMON) flow/corners.tcl flow/hold.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
-$(PORT)/grt.sha: $(PORT)/hold.odb FORCE
-	$(call content,$(COMMON) flow/corners.tcl flow/grt.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
-$(PORT)/route.sha: $(PORT)/grt.odb FORCE
-	$(call content,$(COMMON) flow/route.tcl flow/letaba_port/setup.tcl $<)
-$(PORT)/final.sha: $(PORT)/route.odb FORCE
-	$(call content,$(COMMON) flow/final.tcl flow/letaba_port/setup.tcl $<)
+# $(1) level, $(2) build folder, $(3) level's own clock scripts, $(4) macro LEFs, $(5) macro GDS
+define after_place
+$(2)/cts.sha: $(2)/place.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),cts) flow/divided_clock.tcl $(3) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/hold.sha: $(2)/cts.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/grt.sha: $(2)/hold.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/grt.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/grt_hold.sha: $(2)/grt.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/route.sha: $(2)/grt_hold.odb FORCE
+	$$(call content,$$(COMMON) flow/route.tcl flow/$(1)/setup.tcl $$<)
+$(2)/eco_setup.sha: $(2)/route.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/eco.sha: $(2)/eco_setup.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/final.sha: $(2)/eco.odb FORCE
+	$$(call content,$$(COMMON) flow/final.tcl flow/$(1)/setup.tcl $$<)
 
 # The KLayout technology names its LEFs relative to the DEF's folder; streamed with other paths,
 # the GDS silently loses its vias.
-$(PORT)/final.gds: $(PORT)/final.odb
-	@echo "letaba_port: stream"
-	@python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(PORT)/klayout.lyt --lef-files $(PORT_LEF) --reference-dir $(PORT)
-	@klayout -zz -rd design_name=letaba_port -rd in_def=$(PORT)/final.def -rd in_files="$(PORT_GDS)" \
-	  -rd seal_file="" -rd out_file=$(PORT)/final.tmp.gds -rd tech_file=$(PORT)/klayout.lyt -rd layer_map="" \
-	  -r $(ORFS_UTIL)/def2stream.py > $(PORT)/stream.log 2>&1 || { tail -20 $(PORT)/stream.log; rm -f $(PORT)/final.tmp.gds; exit 1; }
-	@grep -h "ERROR\|orphan\|All LEF" $(PORT)/stream.log || true
-	@mv $(PORT)/final.tmp.gds $@
+$(2)/final.gds: $(2)/final.odb $(5)
+	@echo "$(1): stream"
+	@python3 $$(ORFS_UTIL)/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $$(KIT_LEF) $(4) --reference-dir $(2)
+	@GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$$(KIT_GDS) $(5)" \
+	  -rd seal_file="" -rd out_file=$(2)/final.tmp.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $$(ORFS_UTIL)/def2stream.py > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; rm -f $(2)/final.tmp.gds; exit 1; }
+	@grep -h "ERROR\|orphan\|All LEF" $(2)/stream.log || true
+	@mv $(2)/final.tmp.gds $$@
 
-# one corner a session, since two corners together mix the divided clock's latency
-$(PORT)/final.stamp: $(PORT)/final.odb flow/report.tcl flow/corners.tcl
-	@echo "letaba_port: final timing"
+# one corner a session, since two corners together mix a divided clock's latency
+$(2)/final.stamp: $(2)/final.odb flow/report.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl
+	@echo "$(1): final timing"
 	@for corner in slow fast; do \
-	  LEVEL=letaba_port BUILD_DIR=$(PORT) REPORT_CORNER=$$corner $(OPENROAD) flow/report.tcl > $(PORT)/report_$$corner.log 2>&1 || \
-	    { tail -20 $(PORT)/report_$$corner.log; exit 1; }; \
-	  grep -h "^final" $(PORT)/report_$$corner.log; \
+	  LEVEL=$(1) BUILD_DIR=$(2) REPORT_CORNER=$$$$corner $$(OPENROAD) flow/report.tcl > $(2)/report_$$$$corner.log 2>&1 || \
+	    { tail -20 $(2)/report_$$$$corner.log; exit 1; }; \
+	  grep -h "^final" $(2)/report_$$$$corner.log; \
 	done
-	@touch $@
+	@touch $$@
+endef
+
+$(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,))
+$(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS)))
 
 cts-port: $(PORT)/cts.odb
 hold-port: $(PORT)/hold.odb
 grt-port: $(PORT)/grt.odb
 route-port: $(PORT)/route.odb
 final-port: $(PORT)/final.gds $(PORT)/final.stamp
+cts-top: $(TOP)/cts.odb
+hold-top: $(TOP)/hold.odb
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds $(TOP)/final.stamp

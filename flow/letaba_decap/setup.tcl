@@ -39,6 +39,10 @@ set sram_pairs {
 
 # placement
 set max_wire_length 150
+set port_buffer BUFx4_ASAP7_75t_L
+# The legalizer crashed on padding with the pass-through fences (in checkPadding), and the top is
+# sparse enough to go without.
+set placement_padding 0
 
 # scan
 set scan_chains 8

@@ -20,6 +20,7 @@ set top_layer M6
 
 # placement
 set max_wire_length 150
+set port_buffer BUFx4_ASAP7_75t_L
 
 # scan
 set scan_chains 8

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/lib.tcl
+source $flow_dir/corners.tcl
+set corners {slow}
+load_corners route
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_propagated_clock [all_clocks]
+source $flow_dir/parasitics.tcl
+read_layout_parasitics route
+write_summary eco_setup_unrepaired
+
+# Slow-corner setup on the extracted layout, by threshold-voltage swaps only: every cell on the
+# worst path goes to SLVT, path by path. The kit's flavours share footprint and pins, so the
+# routed wires stay as they are. repair_timing's own swap crashed here (in the global router's
+# callback on swapMaster).
+set setup_margin 5
+set swaps 0
+for {set round 0} {$round < 50} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq "" || [get_property $path slack] >= $setup_margin} break
+  # the path's pins run from the endpoint back to the clock source; the data part ends at the
+  # launching register's clock pin
+  set changed 0
+  foreach pin [[$path path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} break
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
+    set master [[ord::get_db] findMaster $faster]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr changed
+  }
+  if {!$changed} break
+  incr swaps $changed
+}
+puts "eco: $swaps cells swapped to SLVT in $round paths"
+write_summary eco_setup
+
+save_stage eco_setup
+flow_finish
