@@ -214,7 +214,7 @@ Modes
      - 1
      - clock muxes select scan_clk, clk_core still clocks its own domain and the divider counters
 
-The partition has 8 scan chains and the top 8, 40 top scan ports in all. Every flip-flop except the divider counters, the ``div_sync`` stages and the synchronizer flip-flops is a scan flop, and lockup latches are added where a chain crosses between clock trees. The scan ports are in the RTL with ``scan_out`` tied low, and the chains are inserted after synthesis.
+The partition has 8 scan chains and the top 8, 40 top scan ports in all. Every flip-flop except the divider counters, the ``div_sync`` stages and the synchronizer flip-flops is a scan flop. Each chain stays within one clock domain, so no chain crosses between clock trees and no lockup latch is needed. The scan ports are in the RTL with ``scan_out`` tied low, and the chains are inserted after synthesis.
 
 Resets
 ------
