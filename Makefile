@@ -11,7 +11,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON := flow/lib.tcl
 
-.PHONY: all synth-port place-port views-port synth-top place-top ci-place check-floorplan outline power-sources images model unit early handoff signoff checks scan-shift FORCE
+.PHONY: all synth-port place-port views-port synth-top place-top ci-place check-floorplan outline power-sources images model unit early handoff signoff checks scan-shift final-images FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -121,6 +121,16 @@ power-sources: $(TOP)/pdn.odb
 
 # placed layouts without the supply grid
 images: runs/letaba_port_place.png runs/letaba_decap_place.png
+
+# routed layouts with their signal wires
+final-images: runs/letaba_port_final.png runs/letaba_decap_final.png
+
+runs/%_final.png: build/%/final.odb scripts/layout_lef.tcl scripts/layout_image.py
+	@mkdir -p runs
+	@LAYOUT_ROUTED=1 $${PYTHON_EXE:-python3} scripts/layout_image.py build/$*/final.def $@ \
+	  $$(LEVEL=$* BUILD_DIR=build/$* $(OPENROAD) scripts/layout_lef.tcl | sed -n 's/^lef: //p') \
+	  > build/$*/final_image.log 2>&1 || { tail -5 build/$*/final_image.log; exit 1; }
+	@echo "$@: $$(du -k $@ | cut -f1) kB"
 
 runs/%_place.png: build/%/place.odb scripts/layout_def.tcl scripts/layout_image.py
 	@mkdir -p runs

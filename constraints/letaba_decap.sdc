@@ -123,15 +123,44 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_*}]
 set_output_delay {*}$outside -max 4500 [get_ports {ring_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 
-# scan ports; the chains hang on clk_core or on the scan clock in shift
+# scan ports, against clk_core in func
 # Half the period lies outside each scan port, as for every port budget left open. The half inside
 # must carry the wire from the west edge to the scan pins of the far partition, about 330 um,
 # so the top's own chains start and end at the flops nearest their pins.
-if {$mode eq "func"} { set outside [at_mean_arrival clk_core] } else { set outside [at_mean_arrival scan_clk] }
-set_input_delay {*}$outside -max [expr {0.5 * $period_core}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.5 * $period_core}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# In shift the tester drives and reads each chain with the clock that shifts it, which is found
+# from the flop (or partition) that the scan port meets through its buffers.
+proc chain_clock {port} {
+  set name [get_full_name $port]
+  set input [expr {[get_property $port direction] eq "input"}]
+  set net [get_nets -quiet $name]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set side [expr {$input ? "input" : "output"}]
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+    if {[llength $pins] != 1} { error "scan port $name: [llength $pins] pins on its chain $depth cells in" }
+    set cell [get_cells -of_objects $pins]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin]} { return [get_name [lindex [get_property [lindex $clock_pin 0] clocks] 0]] }
+    set side [expr {$input ? "output" : "input"}]
+    set next [get_pins -of_objects $cell -filter "direction == $side"]
+    if {[llength $next] != 1} { error "scan port $name: [get_full_name $cell] is not a buffer" }
+    set net [get_nets -of_objects $next]
+  }
+  error "scan port $name: no flop within 12 cells"
+}
+
+set references {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set clock [expr {$mode eq "func" ? "clk_core" : [chain_clock $port]}]
+  if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
+  set outside [dict get $references $clock]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max [expr {0.5 * $period_core}] $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max [expr {0.5 * $period_core}] $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}
 
 # asynchronous resets
 # rst_n and rst_ring_n enter only two-flop synchronizers; their first stage must see the edge

@@ -87,11 +87,38 @@ set_input_delay {*}$outside -min 0 $top_in
 set_output_delay {*}$outside -max [expr {0.6 * $period_core}] $top_out
 set_output_delay {*}$outside -min 0 $top_out
 
-# scan ports; the chains hang on clk_core or on the scan clock in shift
-set scan_ports_in [get_ports {scan_in[*]}]
-set scan_ports_out [get_ports {scan_out[*]}]
-if {$mode eq "func"} { set outside [at_mean_arrival clk_core] } else { set outside [at_mean_arrival scan_clk] }
-set_input_delay {*}$outside -max [expr {0.6 * $period_core}] $scan_ports_in
-set_input_delay {*}$outside -min 0 $scan_ports_in
-set_output_delay {*}$outside -max [expr {0.6 * $period_core}] $scan_ports_out
-set_output_delay {*}$outside -min 0 $scan_ports_out
+# scan ports, against clk_core in func
+# In shift the tester drives and reads each chain with the clock that shifts it, which is found
+# from the flop (or partition) that the scan port meets through its buffers.
+proc chain_clock {port} {
+  set name [get_full_name $port]
+  set input [expr {[get_property $port direction] eq "input"}]
+  set net [get_nets -quiet $name]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set side [expr {$input ? "input" : "output"}]
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+    if {[llength $pins] != 1} { error "scan port $name: [llength $pins] pins on its chain $depth cells in" }
+    set cell [get_cells -of_objects $pins]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin]} { return [get_name [lindex [get_property [lindex $clock_pin 0] clocks] 0]] }
+    set side [expr {$input ? "output" : "input"}]
+    set next [get_pins -of_objects $cell -filter "direction == $side"]
+    if {[llength $next] != 1} { error "scan port $name: [get_full_name $cell] is not a buffer" }
+    set net [get_nets -of_objects $next]
+  }
+  error "scan port $name: no flop within 12 cells"
+}
+
+set references {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set clock [expr {$mode eq "func" ? "clk_core" : [chain_clock $port]}]
+  if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
+  set outside [dict get $references $clock]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max [expr {0.6 * $period_core}] $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max [expr {0.6 * $period_core}] $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -16,7 +17,9 @@ lefdef.macro_resolution_mode = 1
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
 lefdef.produce_special_routing = False
-lefdef.produce_routing = False
+# a routed layout (LAYOUT_ROUTED=1) shows its signal wires
+routed = os.environ.get("LAYOUT_ROUTED") == "1"
+lefdef.produce_routing = routed
 lefdef.produce_lef_labels = False
 lefdef.produce_labels = False
 
@@ -27,12 +30,14 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# M1 to M3 only, where macro obstructions fill the outline; pins, implants and upper metal hidden
+# M1 to M3 only, where macro obstructions fill the outline, or M4 to M7 when routed, since the
+# lower layers cover everything; pins, implants and upper metal hidden
+hidden = r"^([MV][0-3]|[MV][89]|OUTLINE)" if routed else r"^[MV][4-9]"
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
     name = node.source.split(" ")[0]
-    if re.match(r"^[MV][4-9]", name) or name.endswith(".PIN") or "VT" in name:
+    if re.match(hidden, name) or name.endswith(".PIN") or "VT" in name:
         node.visible = False
     layer.next()
 

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/lib.tcl
+source [file dirname [info script]]/../lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
 load_corners place
