@@ -123,7 +123,8 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_*}]
 set_output_delay {*}$outside -max 4500 [get_ports {ring_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 
-# scan ports, against clk_core in func
+# scan ports, each against the clock of its chain, so that the ring chain's ports meet no bound
+# between clocks in func; before the chains are stitched, against clk_core
 # Half the period lies outside each scan port, as for every port budget left open. The half inside
 # must carry the wire from the west edge to the scan pins of the far partition, about 330 um,
 # so the top's own chains start and end at the flops nearest their pins.
@@ -133,11 +134,14 @@ proc chain_clock {port} {
   set name [get_full_name $port]
   set input [expr {[get_property $port direction] eq "input"}]
   set net [get_nets -quiet $name]
+  if {![llength $net]} { return clk_core }
   for {set depth 0} {$depth < 12} {incr depth} {
     set side [expr {$input ? "input" : "output"}]
     set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+    if {!$depth && ![llength $pins]} { return clk_core }
     if {[llength $pins] != 1} { error "scan port $name: [llength $pins] pins on its chain $depth cells in" }
     set cell [get_cells -of_objects $pins]
+    if {![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} { return clk_core }
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
     if {[llength $clock_pin]} { return [get_name [lindex [get_property [lindex $clock_pin 0] clocks] 0]] }
     set side [expr {$input ? "output" : "input"}]
@@ -150,7 +154,7 @@ proc chain_clock {port} {
 
 set references {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  set clock [expr {$mode eq "func" ? "clk_core" : [chain_clock $port]}]
+  set clock [chain_clock $port]
   if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
   set outside [dict get $references $clock]
   if {[get_property $port direction] eq "input"} {

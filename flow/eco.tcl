@@ -36,7 +36,7 @@ if {[llength $added]} {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
   }
-  check_placement
+  check_legality
 
   # Every signal net is routed again along its guides. Taking up only the wires of the nets that
   # the new cells joined, and of their neighbours, still left pins that the router could not

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/lib.tcl
+source $flow_dir/corners.tcl
 load_stage eco
 
 # fill every row, in the flavour of each gap's neighbours; decaps could break spacing to the routed wires
@@ -6,7 +7,7 @@ set fillers {}
 foreach vt $vt_all { lappend fillers FILLER_ASAP7_75t_[dict get $vt_tag $vt] FILLERxp5_ASAP7_75t_[dict get $vt_tag $vt] }
 filler_placement $fillers
 global_connect
-check_placement
+check_legality
 
 # the database and DEF go out before any extraction, which drops the router's patches
 save_stage final

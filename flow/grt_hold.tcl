@@ -20,7 +20,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
-check_placement
+check_legality
 estimate_parasitics -global_routing
 write_summary grt_hold
 

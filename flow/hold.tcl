@@ -15,7 +15,7 @@ set hold_margin 0
 legalizer_padding
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
-check_placement
+check_legality
 estimate_parasitics -placement
 write_summary hold
 

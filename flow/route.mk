@@ -25,7 +25,7 @@ $(2)/eco_setup.sha: $(2)/route.odb FORCE
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/final.sha: $(2)/eco.odb FORCE
-	$$(call content,$$(COMMON) flow/final.tcl flow/$(1)/setup.tcl $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/final.tcl flow/$(1)/setup.tcl $$<)
 
 # The KLayout technology names its LEFs relative to the DEF's folder; streamed with other paths,
 # the GDS silently loses its vias.

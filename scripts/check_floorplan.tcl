@@ -174,7 +174,21 @@ foreach name $plain {
   foreach pattern $scan_exclude { if {[string match $pattern $name]} { set listed 1 } }
   if {!$listed} { fail "plain flop $name is not on a chain and not excluded" }
 }
-set enable_net [[$block findBTerm $scan_enable] getNet]
+# the scan enable's nets: the port's and those of the buffer tree that placement builds on it
+set enable_nets [dict create [[[$block findBTerm $scan_enable] getNet] getName] 1]
+set queue [list [[$block findBTerm $scan_enable] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[dict exists $enable_nets [[$output getNet] getName]]} continue
+      dict set enable_nets [[$output getNet] getName] 1
+      lappend queue [$output getNet]
+    }
+  }
+}
 set seen {}
 set chains 0
 for {set index 0} {1} {incr index} {
@@ -198,7 +212,8 @@ for {set index 0} {1} {incr index} {
     if {$next eq ""} break
     if {[dict exists $seen [$next getName]]} { fail "[$next getName] on two chains"; break }
     dict set seen [$next getName] 1
-    if {[[$next findITerm SE] getNet] ne $enable_net} { fail "[$next getName] SE is not on $scan_enable" }
+    set enable [[$next findITerm SE] getNet]
+    if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} { fail "[$next getName] SE is not on $scan_enable or its buffers" }
     incr length
     set net [[$next findITerm QN] getNet]
   }

@@ -44,7 +44,7 @@ set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
-check_placement
+check_legality
 estimate_parasitics -placement
 write_summary cts
 
