@@ -109,10 +109,20 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r08
      - letaba_port
      - fadc536
-     - GDS (flow's own extraction)
-     - +122.4
+     - GDS, sign-off of timing and layout
+     - +13.3 (sign-off; the flow read +122.4)
      - 0
-     - -15.4 (SS), -14.8 (FF)
+     - -7.8 (FF, sign-off)
      - 0
      - 0
      - derived outline
+   * - r09
+     - letaba_port
+     - d13f4b0 (flow), fadc536 (RTL)
+     - GDS, sign-off
+     - +12.2 (func, SS)
+     - 0
+     - +1.5 (FF, func)
+     - 0
+     - 0
+     - 7,883 of 12,094 (65%)
