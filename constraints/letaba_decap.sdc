@@ -129,7 +129,9 @@ set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 # must carry the wire from the west edge to the scan pins of the far partition, about 330 um,
 # so the top's own chains start and end at the flops nearest their pins.
 # In shift the tester drives and reads each chain with the clock that shifts it, which is found
-# from the flop (or partition) that the scan port meets through its buffers.
+# from the flop (or partition) that the scan port meets through its buffers. A flop behind a clock
+# gate whose enable is held shows no clock in OpenSTA, and its scan_out takes the clock of the
+# chain's scan_in.
 proc chain_clock {port} {
   set name [get_full_name $port]
   set input [expr {[get_property $port direction] eq "input"}]
@@ -143,7 +145,10 @@ proc chain_clock {port} {
     set cell [get_cells -of_objects $pins]
     if {![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} { return clk_core }
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-    if {[llength $clock_pin]} { return [get_name [lindex [get_property [lindex $clock_pin 0] clocks] 0]] }
+    if {[llength $clock_pin]} {
+      set clocks [get_property [lindex $clock_pin 0] clocks]
+      return [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : ""}]
+    }
     set side [expr {$input ? "output" : "input"}]
     set next [get_pins -of_objects $cell -filter "direction == $side"]
     if {[llength $next] != 1} { error "scan port $name: [get_full_name $cell] is not a buffer" }
@@ -153,8 +158,14 @@ proc chain_clock {port} {
 }
 
 set references {}
+set chain_clocks {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set clock [chain_clock $port]
+  if {[regexp {^scan_in\[(\d+)\]$} [get_full_name $port] -> index]} { dict set chain_clocks $index $clock }
+  if {$clock eq "" && [regexp {^scan_out\[(\d+)\]$} [get_full_name $port] -> index] && [dict exists $chain_clocks $index]} {
+    set clock [dict get $chain_clocks $index]
+  }
+  if {$clock eq ""} { error "[get_full_name $port]: no clock found for its chain" }
   if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
   set outside [dict get $references $clock]
   if {[get_property $port direction] eq "input"} {
