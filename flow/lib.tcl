@@ -96,10 +96,18 @@ proc legalizer_padding {} {
   set_placement_padding -global -left $placement_padding -right $placement_padding
 }
 
+# A partition keeps a quarter of every layer's tracks free for detailed routing. The top's buses
+# cross the die only in the channel, the north strip and over the SRAM row, which the track count
+# of the specification fills to 93% at the busiest cut, so above M3 the top keeps 5% free.
 proc routing_layers {} {
-  global top_layer
+  global top_layer level
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  if {$level eq "letaba_decap"} {
+    set_global_routing_layer_adjustment M2-M3 0.25
+    set_global_routing_layer_adjustment M4-$top_layer 0.05
+  } else {
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+  }
 }
 
 proc extract_layout {} {
