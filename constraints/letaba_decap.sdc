@@ -125,9 +125,9 @@ set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 
 # scan ports, each against the clock of its chain, so that the ring chain's ports meet no bound
 # between clocks in func; before the chains are stitched, against clk_core
-# Half the period lies outside each scan port, as for every port budget left open. The half inside
-# must carry the wire from the west edge to the scan pins of the far partition, about 330 um,
-# so the top's own chains start and end at the flops nearest their pins.
+# A quarter of the period lies outside each scan port. The rest must carry the wire from the
+# west edge to the scan pins of the far partition, about 400 um, where half the period fell
+# 168 ps short on the first tree (r10).
 # In shift the tester drives and reads each chain with the clock that shifts it, which is found
 # from the flop (or partition) that the scan port meets through its buffers. A flop behind a clock
 # gate whose enable is held shows no clock in OpenSTA, and its scan_out takes the clock of the
@@ -169,10 +169,10 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
   set outside [dict get $references $clock]
   if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}$outside -max [expr {0.5 * $period_core}] $port
+    set_input_delay {*}$outside -max [expr {0.25 * $period_core}] $port
     set_input_delay {*}$outside -min 0 $port
   } else {
-    set_output_delay {*}$outside -max [expr {0.5 * $period_core}] $port
+    set_output_delay {*}$outside -max [expr {0.25 * $period_core}] $port
     set_output_delay {*}$outside -min 0 $port
   }
 }

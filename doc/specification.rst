@@ -647,8 +647,12 @@ Ports
      - ring_clk
      - 4,500
      - 5,500
+   * - ``scan_in``, ``scan_out``
+     - the clock of the chain
+     - 222
+     - 666
 
-The figures are taken from the mean clock arrival at the port registers, before setup uncertainty. A port on a divided clock is constrained against that clock.
+The figures are taken from the mean clock arrival at the port registers, before setup uncertainty. A port on a divided clock is constrained against that clock. The scan ports keep three quarters of the period inside, because the partitions' chains start and end at their north edge, up to 400 um from the scan pins on the west edge.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~

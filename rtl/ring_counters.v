@@ -13,8 +13,6 @@ module ring_counters (
 
     reg         update;
     reg  [3:0]  select;
-    wire [31:0] current;
-    wire [31:0] incremented;
     wire [511:0] count;
 
     // answer register
@@ -30,19 +28,8 @@ module ring_counters (
         select <= {ans_port, ans_code};
     end
 
-    // One shared incrementer, since at most one answer arrives a cycle. Each
-    // bit takes the AND of all bits below it, so no carry ripples through.
-    assign current = count[32 * select +: 32];
-    assign incremented[0] = ~current[0];
-
-    genvar b;
-    generate
-        for (b = 1; b < 32; b = b + 1) begin : g_bit
-            assign incremented[b] = current[b] ^ (&current[b - 1:0]);
-        end
-    endgenerate
-
     genvar i;
+    genvar b;
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_count
             reg  [31:0] value;
@@ -54,6 +41,16 @@ module ring_counters (
                 .test_en (test_en),
                 .gclk    (count_clk)
             );
+
+            // Each counter has its own incrementer, so that the select reaches only the clock
+            // gate. Through one shared incrementer behind a 16:1 select, the top's tree missed
+            // by 38 ps. Each bit takes the AND of all bits below it, so no carry ripples through.
+            wire [31:0] incremented;
+            assign incremented[0] = ~value[0];
+
+            for (b = 1; b < 32; b = b + 1) begin : g_bit
+                assign incremented[b] = value[b] ^ (&value[b - 1:0]);
+            end
 
             always @(posedge count_clk) begin
                 if (!rst_n) begin

@@ -36,6 +36,12 @@ uncertainty_ns = [0.008, 0.3]
 name = ["clk_core", "ring_clk", "scan_clk"]
 driver = "BUFx8_ASAP7_75t_R"
 
+# the scan ports leave three quarters of the period to the wire to the far partition
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.4444]
