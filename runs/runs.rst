@@ -126,3 +126,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 0
      - 7,883 of 12,094 (65%)
+   * - r10
+     - letaba_decap
+     - 6a89cd2 (flow), c1e2244 (RTL)
+     - clock tree, hold repair, global route with overflow
+     - -167.9 after the tree
+     - -1.60
+     - +7.9 (SS), -4.6 (FF)
+     - 89,428 (trial of two iterations)
+     -
+     - 78,642 with macros, 80%
+   * - r11
+     - letaba_decap
+     - 7aeea4e
+     - clock tree (trial)
+     - +21.2 after the tree
+     - 0
+     - +9.9 (SS)
+     -
+     -
+     -
