@@ -132,6 +132,15 @@ runs/%_final.png: build/%/final.odb scripts/layout_lef.tcl scripts/layout_image.
 	  > build/$*/final_image.log 2>&1 || { tail -5 build/$*/final_image.log; exit 1; }
 	@echo "$@: $$(du -k $@ | cut -f1) kB"
 
+# the global router's overflowing gcells over the layout after hold repair
+runs/%_congestion.png: build/%/reports/congestion.rpt build/%/hold.odb scripts/congestion_image.py scripts/layout_lef.tcl
+	@mkdir -p runs
+	@echo 'read_db build/$*/hold.odb; write_def build/$*/hold.def' | $(OPENROAD) > build/$*/congestion_image.log 2>&1
+	@$${PYTHON_EXE:-python3} scripts/congestion_image.py build/$*/hold.def $< $@ \
+	  $$(LEVEL=$* BUILD_DIR=build/$* $(OPENROAD) scripts/layout_lef.tcl | sed -n 's/^lef: //p') \
+	  >> build/$*/congestion_image.log 2>&1 || { tail -5 build/$*/congestion_image.log; exit 1; }
+	@tail -1 build/$*/congestion_image.log
+
 runs/%_place.png: build/%/place.odb scripts/layout_def.tcl scripts/layout_image.py
 	@mkdir -p runs
 	@LEVEL=$* BUILD_DIR=build/$* $(OPENROAD) scripts/layout_def.tcl > build/$*/image.log 2>&1 || { tail -5 build/$*/image.log; exit 1; }

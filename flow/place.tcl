@@ -8,6 +8,12 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/stitch.tcl
 global_connect
 
+# one tie cell a load, beside it; a single TIELOx1 drove 72 inputs at 0.335 ns of slew (r09)
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
 # A buffer at every port. buffer_ports skips inputs under case analysis, and repair leaves the
 # scan enable's nets alone while it is held, so the scan controls are freed until the constraints
 # are read again below.

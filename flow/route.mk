@@ -18,7 +18,9 @@ $(2)/grt.sha: $(2)/hold.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/grt.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/grt_hold.sha: $(2)/grt.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
-$(2)/route.sha: $(2)/grt_hold.odb FORCE
+$(2)/grt_shift.sha: $(2)/grt_hold.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_shift.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/route.sha: $(2)/grt_shift.odb FORCE
 	$$(call content,$$(COMMON) flow/route.tcl flow/$(1)/setup.tcl $$<)
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/lib.tcl
-load_stage grt_hold
-if {![grt::have_routes]} { error "no global route in grt_hold.odb" }
+load_stage grt_shift
+if {![grt::have_routes]} { error "no global route in grt_shift.odb" }
 file mkdir $build_dir/reports
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

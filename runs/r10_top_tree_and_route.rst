@@ -63,7 +63,7 @@ The partitions' clock pins sit about 266 ps ahead of the top's registers, as the
 Global route
 ------------
 
-The first global route, with a quarter of every layer's tracks held back, went into its extra iterations against overflow and was stopped at the tenth. With 5% held back above M3 (6a89cd2), a trial of two congestion iterations ended with 89,428 overflowing tracks: 41,887 on M4, 29,858 on M6 and 15,765 on M2, all horizontal. The overflowing gcells lie between x = 200 and 280 um and from y = 90 to 220 um, over the key bank 1 and replay pairs, their columns and the north strip.
+The first global route, with a quarter of every layer's tracks held back, went into its extra iterations against overflow and was stopped at the tenth. With 5% held back above M3 (6a89cd2), a trial of two congestion iterations ended with 89,428 overflowing tracks: 41,887 on M4, 29,858 on M6 and 15,765 on M2, all horizontal. runs/letaba_decap_congestion.png shows the overflowing gcells in red over the SRAMs (M4, cyan) and the partition row. They cover the SRAMs between x = 210 and 275 um over the whole height of the SRAM row, where only M6 runs east and west, spread along the channel from x = 130 to 350 um, and gather on the lookup pair's west SRAM.
 
 ::
 
