@@ -36,6 +36,35 @@ for {set round 0} {$round < 50} {incr round} {
   incr swaps $changed
 }
 puts "eco: $swaps cells swapped to SLVT in $round paths"
+
+# Drivers of nets whose slew comes within 40 ps of the limit at SS go to SLVT too, since the same
+# nets read about 7% more slew at FF. On r12 a leaf of the scan enable's tree reached 0.357 ns at
+# FF against 0.32 ns.
+# in the constraints' unit, ps
+set slew_limit 280
+set_max_transition $slew_limit [current_design]
+set text [capture { report_check_types -max_slew -violators }]
+set drivers {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {![llength $net]} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set swapped 0
+foreach name [dict keys $drivers] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} continue
+  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
+  set master [[ord::get_db] findMaster $faster]
+  if {$master eq "NULL"} continue
+  $inst swapMaster $master
+  incr swapped
+}
+puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $swapped swapped to SLVT"
+if {[dict size $drivers] > 1000} { flow_fail "[dict size $drivers] nets near the slew limit: the limit is set wrongly" }
 write_summary eco_setup
 
 save_stage eco_setup
