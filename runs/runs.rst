@@ -146,3 +146,13 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      -
      -
+   * - r12
+     - letaba_port
+     - 6d56d47 (flow), fadc536 (RTL)
+     - GDS, sign-off
+     - +21.1 (SS, sign-off)
+     - 0
+     - met in both modes at SS, TT, FF
+     - 0
+     - 0
+     - 7,886 of 12,094 (65%)

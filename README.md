@@ -4,20 +4,21 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after global placement](runs/letaba_decap_place.png)
 
-The picture is the top after global placement (run r05, 444.5 x 222.5 um), with the four partitions along the south edge, the SRAM row above them, the merger strip along the north edge and the supply grid hidden. The routed partition (run r09, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after global placement (run r05, 444.5 x 222.5 um), with the four partitions along the south edge, the SRAM row above them, the merger strip along the north edge and the supply grid hidden. The routed partition (run r12, M4 to M7) is in runs/letaba_port_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS on the derived outline and its sign-off run ends SIGNOFF OPEN, with two misses listed in signoff/pending. The top `letaba_decap` has its clock tree and hold repair, but its global route overflows in the centre of the SRAM row and the north strip, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS on the derived outline. Its sign-off run passes slack in both modes at every corner and fails only the slew of one leaf of the scan enable's tree, which is now listed in signoff/pending. The top `letaba_decap` has its clock tree and hold repair, but its global route overflows in the centre of the SRAM row and the north strip, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
 | bench (`signoff run --only lock,design,bench`), both levels | PASS, 10 runs in about 40 s | 7aeea4e |
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
-| mutants, both levels (in CI) | pass; survivors listed in runs/r07_ci_placement.rst | CI run of 76a7794 |
+| mutants, both levels (in CI) | pass; survivors: realigner.v:157 at the top, realigner.v:72, mac_ingress.v:77 and aes256_ctr.v:211 at the partition, each still without a test that kills it (runs/r07_ci_placement.rst) | clean-clone CI run of 7aeea4e, 24 min 26 s, PASS |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
-| partition, routed and signed off | SIGNOFF OPEN: 24 checks pass, func setup +12.2 ps and hold met at SS, TT and FF; open: one shift-mode FF hold endpoint (-1.7 ps) and 18 FF slew pins on one tie cell | r09, layout of d13f4b0 on the RTL of fadc536 |
-| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r09 netlist, 7aeea4e |
+| partition, routed and signed off | 25 checks pass, among them slack in both modes at SS, TT and FF (setup +21.1 ps at SS); electrical fails on one leaf net of the scan enable's tree (up to 0.354 ns of slew at FF against 0.32 ns), now listed in signoff/pending | r12, layout of 6d56d47 on the RTL of fadc536 |
+| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r12 netlist, 6d56d47 |
+| partition's first route on the derived outline | SIGNOFF OPEN with a shift FF hold miss (-1.7 ps) and FF slew on one tie cell's 72 loads, both closed in r12 | r09, d13f4b0 |
 | top clock tree and hold repair | built: clk_core 691 ps insertion and 105 ps skew on estimated wires; setup -167.9 ps (scan ports, counters), hold met after 13,948 buffers | r10, 6a89cd2 |
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r10 |
 | top global route | overflow of 89,428 horizontal tracks (M4, M6, M2) in the centre | r10, 6a89cd2 |
@@ -38,18 +39,18 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 888.888 ps | +12.2 ps setup at sign-off, func; hold met at every corner | r09 |
+| clk_core period, partition | 888.888 ps | +21.1 ps setup at sign-off (the flow read +18.9 ps); hold met in both modes at every corner | r12 |
 | clk_core period, top | 888.888 ps | -167.9 ps after the tree; +21.2 ps with the fixes of 7aeea4e | r10, r11 trial |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
-| skew per domain | 100 ps | partition clk_core 55.0 ps, clk_q 13.4 ps; top clk_core 105.1 ps on estimated wires; flat figure not measured | r09, r10 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 313.7 ps and 316.6 ps; top 691.0 ps clk_core and 614.1 ps clk_h on estimated wires | r09, r10 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -73.4 ps (miss); top -95.3 ps on estimated wires | r09, r10 |
-| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured | r09 |
+| skew per domain | 100 ps | partition clk_core 53.9 ps, clk_q 13.4 ps; top clk_core 105.1 ps on estimated wires; flat figure not measured | r12, r10 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 312.3 ps and 317.0 ps; top 691.0 ps clk_core and 614.1 ps clk_h on estimated wires | r12, r10 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -72.3 ps at SS (miss); top -95.3 ps on estimated wires | r12, r10 |
+| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured | r12 |
 | SLVT share | 25% of cells | partition 0.6%, top 3.2% after the tree (SLVT clock buffers) | r09, r10 |
-| partition utilization | 58% | 58.9% placed, 65% routed | r09 |
+| partition utilization | 58% | 58.9% placed, 65% routed | r12 |
 | top channel, north strip | 12 um | 11.34 um each | r10 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.27% (VDD); top not routed | r09 |
 | placed cells | about 120,000 | about 280,000 with repair buffers (4 x 51,000 + 74,000), open | r09, r10 |
