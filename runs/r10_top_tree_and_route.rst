@@ -72,4 +72,14 @@ The first global route, with a quarter of every layer's tracks held back, went i
     M6  1038055  714961  68.88%   6 / 0 / 29858
     Total 6038151 2108607 34.92%  22 / 9 / 89428
 
+The full run with 5% held back went on through all 30 extra iterations and ended with GRT-0116 at 158,037 overflowing tracks, more than the trial, the detours having spread the overflow onto M3 (74,107) and M2 (27,397). It does not converge, so the floorplan has to change.
+
+::
+
+    M2   755696  414395  54.84%   6 / 1 / 27397
+    M3  1024838  597674  58.32%   1 / 6 / 74107
+    M4   966941  499467  51.65%   7 / 1 / 10060
+    M6  1038055  656066  63.20%   7 / 1 / 37334
+    Total 6038151 2900694 48.04%  26 / 15 / 158037
+
 The specification's track count puts C12 at 93% of its horizontal tracks, and the global router's own resources there are lower, since M2 and M4 end at the SRAMs and power straps take part of M6. The next floorplan needs more horizontal room in the centre: a taller channel and north strip than the 12 um that the plan allows, or buses moved off C12.

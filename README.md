@@ -21,7 +21,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS o
 | partition's first route on the derived outline | SIGNOFF OPEN with a shift FF hold miss (-1.7 ps) and FF slew on one tie cell's 72 loads, both closed in r12 | r09, d13f4b0 |
 | top clock tree and hold repair | built: clk_core 691 ps insertion and 105 ps skew on estimated wires; setup -167.9 ps (scan ports, counters), hold met after 13,948 buffers | r10, 6a89cd2 |
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r10 |
-| top global route | overflow of 89,428 horizontal tracks (M4, M6, M2) in the centre | r10, 6a89cd2 |
+| top global route | does not converge: 89,428 overflowing tracks after two iterations, 158,037 after thirty, over the SRAMs at C12 and along the channel | r10, 6a89cd2 |
 | top setup fixes (own incrementer per counter, scan port budget) | +21.2 ps setup and +9.9 ps hold after the tree, not yet routed | r11 trial, 7aeea4e |
 | top detailed route, GDS, sign-off, flat checks | not reached | |
 
