@@ -44,7 +44,7 @@ The first sign-off run on this layout passed slack in every mode at every corner
 Sign-off
 --------
 
-``signoff run --record`` on the layout after the slew ECO passes 25 checks, and slack in both modes at SS, TT and FF, the misses of r09 included (setup +21.1 ps at SS, hold +0.03 ps at FF). Its verdict was SIGNOFF FAIL, since the row for the remaining miss was written to signoff/pending after the run had read the list. Electrical still fails on the same leaf of the scan enable's tree: the SLVT driver took the slew from 0.357 to 0.354 ns at FF and from 0.335 to 0.324 ns at SS, so the wire itself is too long. That net needs a buffer, from ``repair_design`` with a slew margin before routing, which takes a new route. The row stands in signoff/pending.
+``signoff run --record`` on the layout after the slew ECO passes 25 checks, and slack in both modes at SS, TT and FF, the misses of r09 included (setup +21.1 ps at SS, hold +0.03 ps at FF). Its verdict was SIGNOFF FAIL, since the row for the remaining miss was written to signoff/pending after the run had read the list. The same run again on 39d1856 ended SIGNOFF OPEN (25 passed, open: electrical) with the same figures. Electrical still fails on the same leaf of the scan enable's tree: the SLVT driver took the slew from 0.357 to 0.354 ns at FF and from 0.335 to 0.324 ns at SS, so the wire itself is too long. That net needs a buffer, from ``repair_design`` with a slew margin before routing, which takes a new route. The row stands in signoff/pending.
 
 ::
 

@@ -8,7 +8,7 @@ The picture is the top after global placement (run r05, 444.5 x 222.5 um), with 
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS on the derived outline. Its sign-off run passes slack in both modes at every corner and fails only the slew of one leaf of the scan enable's tree, which is now listed in signoff/pending. The top `letaba_decap` has its clock tree and hold repair, but its global route overflows in the centre of the SRAM row and the north strip, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS on the derived outline, and its sign-off run ends SIGNOFF OPEN: slack passes in both modes at every corner, and the one miss left, the slew of one leaf of the scan enable's tree, is listed in signoff/pending. The top `letaba_decap` has its clock tree and hold repair, but its global route overflows in the centre of the SRAM row and the north strip, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
@@ -16,7 +16,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS o
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
 | mutants, both levels (in CI) | pass; survivors: realigner.v:157 at the top, realigner.v:72, mac_ingress.v:77 and aes256_ctr.v:211 at the partition, each still without a test that kills it (runs/r07_ci_placement.rst) | clean-clone CI run of 7aeea4e, 24 min 26 s, PASS |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
-| partition, routed and signed off | 25 checks pass, among them slack in both modes at SS, TT and FF (setup +21.1 ps at SS); electrical fails on one leaf net of the scan enable's tree (up to 0.354 ns of slew at FF against 0.32 ns), now listed in signoff/pending | r12, layout of 6d56d47 on the RTL of fadc536 |
+| partition, routed and signed off | SIGNOFF OPEN: 25 checks pass, among them slack in both modes at SS, TT and FF (setup +21.1 ps at SS); open: electrical, one leaf net of the scan enable's tree at up to 0.354 ns of slew at FF against 0.32 ns | r12, layout of 6d56d47 on the RTL of fadc536, run on 39d1856 |
 | partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r12 netlist, 6d56d47 |
 | partition's first route on the derived outline | SIGNOFF OPEN with a shift FF hold miss (-1.7 ps) and FF slew on one tie cell's 72 loads, both closed in r12 | r09, d13f4b0 |
 | top clock tree and hold repair | built: clk_core 691 ps insertion and 105 ps skew on estimated wires; setup -167.9 ps (scan ports, counters), hold met after 13,948 buffers | r10, 6a89cd2 |
