@@ -1,6 +1,6 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
-load_stage eco
+load_stage eco_slew
 
 # fill every row, in the flavour of each gap's neighbours; decaps could break spacing to the routed wires
 set fillers {}

@@ -26,7 +26,11 @@ $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
-$(2)/final.sha: $(2)/eco.odb FORCE
+$(2)/eco_hold.sha: $(2)/eco.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+$(2)/final.sha: $(2)/eco_slew.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/final.tcl flow/$(1)/setup.tcl $$<)
 
 # The KLayout technology names its LEFs relative to the DEF's folder; streamed with other paths,

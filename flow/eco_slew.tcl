@@ -1,0 +1,78 @@
+source [file dirname [info script]]/lib.tcl
+source $flow_dir/corners.tcl
+set corners {slow typical fast}
+load_corners eco_hold
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_propagated_clock [all_clocks]
+source $flow_dir/parasitics.tcl
+read_layout_parasitics eco_hold
+
+# Slew that the ECO's new route left above or near the kit's 320 ps (r13: the clk_q mux's select
+# inverter at 362 ps at SS, a scan enable leaf at 328 ps at FF), and clock pins near sign-off's
+# 60 ps at TT (r13: 61.7 ps behind an LVT clock buffer). Their drivers go to SLVT, which keeps
+# footprint, pins and wires. Slew does not depend on clock latency, so the corners share this
+# session.
+set slew_limit 300
+set clock_slew_limit 56
+set drivers {}
+foreach {corner limit pins} [list slow $slew_limit * fast $slew_limit * typical $clock_slew_limit */CLK] {
+  set_max_transition $limit [current_design]
+  set text [capture { report_check_types -max_slew -violators -corner $corner }]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    if {![string match $pins $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      dict set drivers [$inst getName] $inst
+      # a clock buffer's own input slew counts too (r13: 61.7 ps, then 60.5 ps with the buffer
+      # alone in SLVT), so the buffer ahead of it goes as well
+      if {$pins eq "*/CLK"} {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          foreach before [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+            set inst [[sta::sta_to_db_pin $before] getInst]
+            dict set drivers [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+}
+if {[dict size $drivers] > 1000} { flow_fail "[dict size $drivers] nets near the slew limit: the limit is set wrongly" }
+set swapped 0
+dict for {name inst} $drivers {
+  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
+  set master [[ord::get_db] findMaster $faster]
+  if {$master eq "NULL"} continue
+  $inst swapMaster $master
+  incr swapped
+}
+puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $swapped swapped to SLVT"
+
+# A clock pin still near the limit has its net's registers in RVT, whose clock pin has 3% less
+# capacitance than LVT's, wherever their outputs' paths keep 50 ps of setup slack (r13: 60.5 ps
+# with an SLVT driver).
+set_max_transition $clock_slew_limit [current_design]
+set text [capture { report_check_types -max_slew -violators -corner typical }]
+set registers 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+/CLK)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs]} continue
+    set slack [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+    if {$slack < 50} continue
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_R slower]} continue
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    incr registers
+  }
+}
+puts "eco: $registers registers on clock nets near the limit swapped to RVT"
+
+save_stage eco_slew
+flow_finish
