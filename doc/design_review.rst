@@ -1,7 +1,7 @@
 Letaba-DECAP design review
 ==========================
 
-The architecture was reviewed before design work by readers who had only the requirements and the architecture, and each fault below was shown with a failing case. DR-12 to DR-15 were found later by working cases through the same architecture. DR-16 to DR-21 were found during implementation, in floorplanning, runs, the protocol models and the benches. Every fault is fixed in the specification, and the later ones also in the RTL or the flow. The check of DR-16 is still open. Bench runs are ``+test=NAME`` of the top-level testbench.
+The architecture was reviewed before design work by readers who had only the requirements and the architecture, and each fault below was shown with a failing case. DR-12 to DR-15 were found later by working cases through the same architecture. DR-16 to DR-22 were found during implementation, in floorplanning, runs, the protocol models and the benches. Every fault is fixed in the specification, and the later ones also in the RTL or the flow. Bench runs are ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The architecture was reviewed before design work by readers who had only the req
      - The middle cut C12 needed 1,987 of 2,186 horizontal tracks (91%) once the top's own buses were counted, with the SRAM row's M6 full.
      - high
      - The channel and the north strip stay within their 12 um limits, every bus is assigned a band and layer by cut, and the overflow at C12 takes the channel's M4, M6 and M2. At the derived outline C12 uses 1,987 of 2,134 tracks (93%). No horizontal bus may be added at the top without a new count.
-     - top global route congestion at C12, open (not run yet)
+     - top global route congestion at C12, which overflowed (r10, see DR-22)
    * - DR-17
      - The partition did not fit its planned 87 x 74 um. The first synthesis needed 6,713 um2 against 6,267 um2 of rows (107%).
      - high
@@ -117,5 +117,10 @@ The architecture was reviewed before design work by readers who had only the req
      - high
      - The beat index is 9 bits.
      - ``+test=macsec``, ``+test=esp`` (longest frames)
+   * - DR-22
+     - At the derived outline the top's global route overflowed by 89,428 tracks after two congestion iterations and by 158,037 after thirty, over the centre of the SRAM row where only M6 runs east and west (r10). The placed top had 2,573 nets across C12 against the 1,987 of the count, because the logic that the SRAM columns cannot hold spreads east and west of them.
+     - high
+     - The pass-through stages move to the ends of the north strip, so that their 520 wires leave the SRAM row's M6. The die grows north by 30.24 um to a north strip of 41.82 um and a die of 444.528 x 252.720 um, the channel staying at 11.34 um. Placement at the top is routability-driven, and clk_core enters at the mouth of the channel.
+     - top global route trials and full run (r14)
 
 The static IR drop estimate at the top (1.6 to 1.9% with feed points on a 40 um pitch) leaves little margin under its 2.0% share. It is a risk for the power grid, not a fault.

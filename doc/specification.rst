@@ -495,7 +495,7 @@ The outline follows from the placed partition at 58% utilization. ``make outline
 
 The placed partition holds 7,013.8 um2 of cells, so its core needs 7,013.8 / 0.58 = 12,093 um2. The core height is a whole number of 0.27 um rows and the width a whole number of 0.054 um sites, and of all row counts the one that makes the die closest to twice as wide as tall is taken. With 408 rows the core is 109.782 x 110.160 um at 58.0%, and with core margins of 0.54 um the partition is 110.862 x 111.240 um.
 
-The die is four abutted partitions and two core margins wide, 4 x 110.862 + 2 x 0.54 = 444.528 um. The ends have no band of their own. The west pins sit above the partition row, and both pass-through stages sit beside the SRAM row, which is narrower than the partition row (see Placement). The height is the partition and the other bands, rounded up to whole rows.
+The die is four abutted partitions and two core margins wide, 4 x 110.862 + 2 x 0.54 = 444.528 um. The ends have no band of their own. The west pins sit above the partition row, and both pass-through stages sit at the ends of the north strip, which is wider than the SRAM row (see Placement). The height is the partition and the other bands, in whole rows.
 
 .. list-table::
    :header-rows: 1
@@ -513,28 +513,29 @@ The die is four abutted partitions and two core margins wide, 4 x 110.862 + 2 x 
    * - SRAM row
      - 84.00
    * - north strip
-     - 11.58
+     - 41.82
    * - core margin
      - 0.54
    * - die
-     - 222.48
+     - 252.72
 
-The die is 444.528 x 222.480 um, with an aspect of 2.00. The channel and the north strip are each limited to 12 um. The outline plans both at 11.34 um, one row under the limit, and the floorplan centres the SRAM row in the height left, which gives the north strip the 0.24 um of rounding.
+The die is 444.528 x 252.720 um, with an aspect of 1.76, which the floorplan check holds within 0.3 of two. The channel is limited to 12 um and is planned at 11.34 um, one row under the limit. The outline at RTL freeze also planned an 11.58 um north strip, for a die 222.48 um tall. At that height the top's global route did not converge, because the centre of the SRAM row had too few horizontal tracks (run r10). The die therefore grows north by 112 rows (30.24 um), which gives the north strip room for the pass-through bus and for the logic that the SRAM columns cannot hold (``north_extra`` in the top's flow settings, run r14). ``make outline`` still derives the partition from the same bands, so the partition's outline is unchanged.
 
 Placement
 ~~~~~~~~~
 
 * The 3.24 um strip along the south edge holds the top's port buffers, because every top port needs a buffer and the ``mac_`` ports would otherwise meet partition pins directly.
 * The partitions sit in a row, orientation R0, with their MAC pins on the south edge above the ``mac_`` ports. They abut and fill the core width. Any gap beside the row is a placement blockage, because rows shorter than 14 um get no taps.
-* The channel carries only the ``sa_req_`` and ``sa_rsp_`` wiring east and west and the vertical drops to the partition pins. It holds no cells but repeaters.
-* The SRAM row holds four pairs, each two SRAMs facing a logic column of 16 um (14 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 82.5 um wide, and 49.44 um for the replay pair, and together they are centred in the row from x = 73.8 to 370.8 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. ``reg_ring`` sits in the key bank 0 column next to the key-bus register, so only the 66 ring wires run to the west edge. The SRAMs block M1 to M4.
-* The north strip holds the merger, the clk_h domain and the fabric pins, with the merger's packing and beat multiplexer just east of the centre.
-* The west edge above the partition row holds the scan, clock, reset and ring pins. Pass-through stage 1 is fenced into the west 12 um of the SRAM row band beside ``pt_in``, and stage 2 into the east 12 um beside ``pt_out``, because placement otherwise pulls both stages to one end.
+* The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins.
+* The SRAM row holds four pairs, each two SRAMs facing a logic column of 16 um (14 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 82.5 um wide, and 49.44 um for the replay pair, and together they are centred in the row from x = 73.8 to 370.8 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. The SRAMs block M1 to M4.
+* The north strip holds the merger, the clk_h domain, the fabric pins over the middle 240 um of the north edge, and the pass-through bus. Pass-through stage 1 is fenced into the west 12 um of the north strip and stage 2 into the east 12 um, so that the 520 wires between them run along the strip. Unfenced, placement pulls both stages to one end.
+* The west edge above the partition row holds, from south to north, clk_core at the mouth of the channel that carries its trunk, the scan chain pins, the scan controls, the other clocks, the resets and the ring, all below the top of the SRAM row. The ``pt_in`` pins spread over the west edge of the SRAM row and the north strip on M6, and the ``pt_out`` pins over the east edge.
+* Placement at the top is routability-driven, so that cells spread away from the crowded centre of the SRAM row.
 
 Tracks at the cuts
 ~~~~~~~~~~~~~~~~~~
 
-Horizontal routing at the top uses M2, M4 and M6. M8 carries only the supply mesh, and over the partitions the top has only M7, which is vertical. The track pitches of the ASAP7 technology LEF are 0.036 um (M2), 0.048 um (M4) and 0.064 um (M6). The top's M6 straps are a VDD and VSS pair of 0.288 um every 5.4 um, which takes 12 M6 tracks a pair, at most 3 pairs in the channel or the north strip and 16 in the SRAM row. In the channel M2 gives 6 signal tracks in each of 42 rows. The count depends on the band heights only, so the wider partitions change it only through the derived channel and north strip.
+Horizontal routing at the top uses M2, M4 and M6. M8 carries only the supply mesh, and over the partitions the top has only M7, which is vertical. The track pitches of the ASAP7 technology LEF are 0.036 um (M2), 0.048 um (M4) and 0.064 um (M6). The top's M6 straps are a VDD and VSS pair of 0.288 um every 5.4 um, which takes 12 M6 tracks a pair, at most 3 pairs in the channel, 8 in the north strip and 16 in the SRAM row. In the channel M2 gives 6 signal tracks in each of 42 rows. The count depends on the band heights only.
 
 .. list-table:: Tracks available at each cut
    :header-rows: 1
@@ -551,10 +552,10 @@ Horizontal routing at the top uses M2, M4 and M6. M8 carries only the supply mes
      - blocked
      - blocked
      - 1,312 - 192 = 1,120
-   * - north strip, 11.58 um
+   * - north strip, 41.82 um
      - cells
-     - 241
-     - 180 - 36 = 144
+     - 871
+     - 653 - 96 = 557
 
 Widths count every wire of a group: ``sa_req_`` 69 and ``sa_rsp_`` 11 a port, ``rpl_`` 76 a port, ``out_`` 139 a port (valid, data, bytes, last, status and ready), and the key bus 128 data, 3 beat and one valid for each port beyond the cut. The top's own buses are the 66 ring wires, the ring table request (``tbl_data`` and its 20 control wires, as many data bits as the units beyond the cut use), the lookup and replay answers to ``reg_ring`` (262 and 129), the key bank 1 word (256, shared by the key bus and ring reads), the window bottom request and answer (75), and the hit, scoreboard and answer strobes. C01, C12 and C23 are the cuts between ports 0 and 1, 1 and 2, and 2 and 3. Every unit keeps its side of each cut from the first floorplan except the lookup column, which now lies across C01, so the needs below are unchanged. C01 has the most room for the lookup buses that may now cross it.
 
@@ -567,7 +568,7 @@ Widths count every wire of a group: ``sa_req_`` 69 and ``sa_rsp_`` 11 a port, ``
      - C12
      - C23
    * - ``pt_`` pass-through
-     - SRAM row M6
+     - north M4
      - 520
      - 520
      - 520
@@ -587,12 +588,12 @@ Widths count every wire of a group: ``sa_req_`` 69 and ``sa_rsp_`` 11 a port, ``
      - 160
      - 80
    * - ``out_`` words
-     - north M4, then M6
+     - north M4
      - 139
      - 278
      - 139
    * - top table, window and strobe buses
-     - SRAM row M6, then channel M4, M6 and M2
+     - SRAM row M6
      - 446
      - 744
      - 359
@@ -603,16 +604,16 @@ Widths count every wire of a group: ``sa_req_`` 69 and ``sa_rsp_`` 11 a port, ``
      - 1,458
    * - available
      -
-     - 2,134
-     - 2,134
-     - 2,134
+     - 3,177
+     - 3,177
+     - 3,177
    * - used
      -
-     - 73%
-     - 93%
-     - 68%
+     - 49%
+     - 63%
+     - 46%
 
-C12 is the limiting cut and still fits, with 147 tracks left. Its SRAM row M6 is full, and the overflow of 429 tracks takes the 76 free M4 tracks and all 141 M6 tracks of the channel and 212 of its 252 M2 tracks. The ``out_`` words take all 241 M4 tracks of the north strip and 37 of its M6 tracks. At C01 the ``sa_req_`` and ``sa_rsp_`` wiring needs 240 tracks against the channel's 236 on M4, and the other 4 go to the channel's M6. No further horizontal bus may be added at the top without a new count, and the top's global route congestion at C12 is the check of this table.
+C12 is the limiting cut. Its SRAM row M6 carries the key bus, the ``rpl_`` records and the top's own buses, 1,029 of 1,120 tracks, and the north strip's M4 carries the pass-through bus and the ``out_`` words, 798 of 871. At C01 the ``sa_req_`` and ``sa_rsp_`` wiring needs 240 tracks against the channel's 236 on M4, and the other 4 go to the channel's M6. The count assumes every bus at its shortest. The placed top of r10 had 2,573 nets across C12, since logic that the SRAM columns cannot hold spreads east and west of them, so the top's global route congestion is the check of this table. With the pass-through bus over the SRAM row and the north strip at 11.58 um, that route overflowed at the centre of the SRAM row (r10). No further horizontal bus may be added at the top without a new count.
 
 Budgets
 -------

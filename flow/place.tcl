@@ -4,7 +4,13 @@ load_stage pdn
 read_constraints func
 set_parasitics_model
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A level short of tracks also spreads its cells against the router's congestion estimate.
+set place_options {}
+if {[info exists routability_driven] && $routability_driven} {
+  routing_layers
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/stitch.tcl
 global_connect
 

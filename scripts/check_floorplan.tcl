@@ -12,17 +12,17 @@ proc fail {message} { global failures; incr failures; puts "FAIL: $message" }
 proc pass {message} { puts "ok: $message" }
 proc um {dbu} { return [expr {$dbu / 1000.0}] }
 
-# outline, as derived from the partition's utilization
-source $root/flow/outline.tcl
+# outline, as derived from the partition's utilization, and the top's widened north strip
 set die [$block getDieArea]
-lassign [expr {$level eq "letaba_port" ? $port_die_size : $top_die_size}] plan_w plan_h
+lassign $die_size plan_w plan_h
 set width [um [$die dx]]
 set height [um [$die dy]]
 if {abs($width - $plan_w) > 0.001 || abs($height - $plan_h) > 0.001} {
   fail "die $width x $height um, the derived outline is $plan_w x $plan_h"
 } else { pass "die $width x $height um" }
-lassign $top_die_size top_w top_h
-if {abs($top_w / $top_h - 2.0) > 0.1} { fail [format "top die aspect %.2f, not about 2" [expr {$top_w / $top_h}]] }
+if {$level eq "letaba_decap" && abs($width / $height - 2.0) > 0.3} {
+  fail [format "die aspect %.2f, not about 2" [expr {$width / $height}]]
+}
 
 # utilization of the rows
 set cells 0.0

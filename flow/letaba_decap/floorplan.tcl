@@ -36,10 +36,9 @@ set part_top [expr {$part_y + $part_h}]
 if {$part_x0 - $core_x0 > $site / 2} { create_blockage -region [list $core_x0 $part_y $part_x0 $part_top] }
 if {$core_x1 - $part_x1 > $site / 2} { create_blockage -region [list $part_x1 $part_y $core_x1 $part_top] }
 
-# SRAM row: as far above the partitions as it is below the north edge, both gaps within their limits
+# SRAM row one channel above the partitions, the north strip above it
 set sram_h 84.0
-set spare [expr {$core_y1 - $part_top - $sram_h}]
-set sram_y [snap [expr {$part_top + $spare / 2}] $row $core_y0]
+set sram_y [snap [expr {$part_top + $channel_target}] $row $core_y0]
 set channel [expr {$sram_y - $part_top}]
 set north [expr {$core_y1 - $sram_y - $sram_h}]
 if {$channel > $channel_max || $north > $north_max} {
@@ -67,15 +66,17 @@ foreach {west_inst east_inst} $pairs {
   set x [expr {$x + [um [[$east_inst getMaster] getWidth]]}]
 }
 set sram_x1 $x
-# Pass-through stage 1 is fenced at the west end of the SRAM row, beside pt_in, and stage 2 at
-# the east end, beside pt_out. Unfenced, placement pulls both stages together at one end. A fence
-# keeps other cells out, so it is only as wide as the stage needs.
+# Pass-through stage 1 is fenced at the west end of the north strip and stage 2 at its east end,
+# so that the 520 wires between them run along the north strip. Over the SRAM row they took the
+# M6 tracks that the key banks need at the centre (r10). Unfenced, placement pulls both stages
+# together at one end. A fence keeps other cells out, so it is only as wide as the stage needs.
+set north_y [expr {$sram_y + $sram_h}]
 foreach {prefix x0 x1} [list $pass_stages(west) $core_x0 [expr {$core_x0 + $pass_fence}] \
                              $pass_stages(east) [expr {$core_x1 - $pass_fence}] $core_x1] {
   set region [odb::dbRegion_create $block $prefix]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($sram_y * 1000)}] \
-    [expr {round($x1 * 1000)}] [expr {round(($sram_y + $sram_h) * 1000)}]
+  odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($north_y * 1000)}] \
+    [expr {round($x1 * 1000)}] [expr {round($core_y1 * 1000)}]
   set group [odb::dbGroup_create $region $prefix]
   set members 0
   foreach inst [$block getInsts] {
@@ -98,22 +99,29 @@ foreach name [port_names mac_*] {
   place_edge_pin $name south [um $x] M5
 }
 
-# fabric on the north edge above the merger, pass-through across the SRAM row on M6
-spread_pins [concat [port_names fab_t*] [port_names fab_credit]] north [expr {$core_x0 + 20}] [expr {$core_x1 - 20}] M5
-spread_pins [port_names pt_in*] west $sram_y [expr {$sram_y + $sram_h}] M6
-spread_pins [port_names pt_out*] east $sram_y [expr {$sram_y + $sram_h}] M6
+# fabric on the north edge above the merger, pass-through beside its stages on M6
+set centre [expr {($core_x0 + $core_x1) / 2}]
+spread_pins [concat [port_names fab_t*] [port_names fab_credit]] north [expr {$centre - 120}] [expr {$centre + 120}] M5
+spread_pins [port_names pt_in*] west $sram_y $core_y1 M6
+spread_pins [port_names pt_out*] east $sram_y $core_y1 M6
 
-# West edge above the partition row, south to north: the partitions' chains next to the channel
-# that leads to them, the top's own chains, then scan controls, clocks, resets and the ring.
-# Each chain's input sits beside its output, since the chain leaves and returns there.
+# West edge above the partition row, south to north: clk_core at the mouth of the channel that
+# carries its trunk to the partitions, the partitions' chains, the top's own chains, then scan
+# controls, the other clocks, resets and the ring. Each chain's input sits beside its output,
+# since the chain leaves and returns there.
 set chains {}
 foreach in [port_names scan_in*] out [port_names scan_out*] { lappend chains $in $out }
-set west [concat $chains [port_names scan_en] [port_names scan_mode] [port_names scan_clk] [port_names clk_core] \
+set west [concat [port_names clk_core] $chains [port_names scan_en] [port_names scan_mode] [port_names scan_clk] \
   [port_names rst_n] [port_names div_sync] [port_names ring_clk] [port_names rst_ring_n] [port_names ring_in*] \
   [port_names ring_out*]]
-spread_pins $west west [expr {$part_top + 1}] [expr {$core_y1 - 1}] M4
+spread_pins $west west [expr {$part_top + 1}] [expr {$sram_y + $sram_h}] M4
 set left [unplaced_ports]
 if {[llength $left]} { error "ports without a side: $left" }
+
+# The clk_h net is left alone until the tree is built, so that no repair splits it: a clone of
+# its mux carries no clk_h (r14). The mux cell itself stays free, since repair buffers the scan
+# clock at its other input.
+[$block findNet clk_h] setDoNotTouch 1
 
 check_fill $place_density
 save_stage floorplan

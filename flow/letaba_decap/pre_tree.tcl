@@ -17,3 +17,6 @@ foreach inst [instances_of ICGx1_ASAP7_75t_R] {
   incr gates
 }
 puts "clock: $gates clock gates made ICGx4"
+
+# the clk_h net, held through placement, is free for the tree
+[[ord::get_db_block] findNet clk_h] setDoNotTouch 0

@@ -12,17 +12,21 @@ set clock_period 888.888
 # floorplan
 source [file dirname [info script]]/../outline.tcl
 set die_size $top_die_size
-# a study may try another outline
-if {[info exists ::env(TOP_DIE_SIZE)]} { set die_size $::env(TOP_DIE_SIZE) }
 set core_margin 0.54
 set place_density 0.62
 set top_layer M7
 set port_strip 3.24
 set channel_max 12.0
-set north_max 12.0
-# one row under each limit, for the snap of the SRAM row to the rows
+# one row under the limit, for the snap of the SRAM row to the rows
 set channel_target 11.34
+# The outline of the RTL freeze planned an 11.34 um north strip, which left the centre of the SRAM
+# row short of horizontal tracks (r10). The die grows north by whole rows to widen the strip.
 set north_target 11.34
+set north_extra 30.24
+set north_max 42.0
+set die_size [list [lindex $die_size 0] [expr {[lindex $die_size 1] + $north_extra}]]
+# a study may try another outline
+if {[info exists ::env(TOP_DIE_SIZE)]} { set die_size $::env(TOP_DIE_SIZE) }
 set column_rows 14.0
 set sram_halo 1.0
 set macro_orient {letaba_port R0 fakeram7_256x256 {R0 MY} fakeram_256x128 {R0 MY}}
@@ -38,6 +42,8 @@ set sram_pairs {
 }
 
 # placement
+# the SRAM row's centre is short of horizontal tracks (r10 and the trials of r14)
+set routability_driven 1
 set max_wire_length 150
 set port_buffer BUFx4_ASAP7_75t_L
 # The legalizer crashed on padding with the pass-through fences (in checkPadding), and the top is

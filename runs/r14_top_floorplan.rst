@@ -1,0 +1,80 @@
+Top floorplan for routability (r14)
+===================================
+
+r10 ended with a global route that did not converge: 89,428 overflowing tracks after two congestion iterations and 158,037 after thirty, over the centre of the SRAM row, where the SRAMs block M1 to M4 and only M6 runs east and west. r14 finds the cause on the placed top of r10 and changes the floorplan. The RTL is that of 7aeea4e. The trials ran from the scan netlist through placement and a global route of four congestion iterations at 4 to 7 threads, on the partition views of r12, each in a scratch folder.
+
+Cause
+-----
+
+Counting the nets whose pins lie on both sides of a vertical line gives the demand at each cut. On the placed top of r10 it peaks at the centre of the SRAM row, where the context SRAM of key bank 0 and the key SRAM of key bank 1 stand side by side over 66 um:
+
+::
+
+    x (um)   nets across
+    150      1,664
+    200      2,690
+    222.3    2,573   (C12)
+    250      2,489
+    300      1,759
+
+Tracing each net back to the registers and SRAMs whose outputs reach it, the 2,573 nets at C12 are the pass-through bus (520, from stage 1 at the west end to stage 2 at the east end), the key banks' read data between their two columns (about 550), the ring's table buses and counters (about 310), the merger's lanes (about 270), the key bus (128), the ports' own wires (about 290) and the rest. The specification's count had 1,987. The north strip, 11.58 um at the outline, carried little of it, because the router does not detour that far.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - North strip (um)
+     - Pass-through stages
+     - Placement
+     - Overflow after 4 iterations
+   * - r10 (after hold repair, 2 iterations)
+     - 11.58
+     - ends of the SRAM row
+     - timing-driven
+     - 89,428
+   * - fp1
+     - 41.82
+     - ends of the SRAM row
+     - timing-driven
+     - 52,915
+   * - fp2
+     - 41.82
+     - ends of the north strip
+     - timing-driven
+     - 7,705 (M6 5,064)
+   * - fp3
+     - 29.94
+     - ends of the north strip
+     - timing-driven
+     - 9,746
+   * - fp4
+     - 41.82
+     - ends of the north strip
+     - timing- and routability-driven
+     - 2,810 (M6 1,389)
+   * - fp5
+     - 29.94
+     - ends of the north strip
+     - timing- and routability-driven
+     - placement did not converge after 5,000 iterations, stopped
+   * - fp6
+     - 41.82
+     - ends of the north strip
+     - fp4 with a soft placement blockage over the channel
+     - placement stopped with GPL-0307 (divergence)
+
+A taller north strip alone (fp1) helped little, because the overflow sat over the SRAMs and in the channel. Moving the pass-through stages to the ends of the north strip took the 520 wires off the SRAM row's M6 and cut the overflow by a factor of seven (fp2). Routability-driven placement spread the cells away from the centre and cut it by another factor of almost three (fp4), the rest lying over the two central SRAMs and at the mouths of the channel. fp4 became the floorplan: die 444.528 x 252.720 um, north strip 41.82 um, channel 11.34 um (DR-22). clk_core enters at the mouth of the channel, the fabric pins cover the middle 240 um of the north edge, and the west pins end at the top of the SRAM row.
+
+Clock tree
+----------
+
+The first tree on this floorplan put the clk_h divider, which placement had left 415 um east of the clk_core pin, on the clk_core pin's net, and clk_h came 490 ps after clk_core (mean arrivals 1,138 and 645 ps at SS). A clone of the clk_h mux also drove 14 far registers of merger lane 0, and the clone's output carried no clk_h, so the constraints found no clock for the scan chain that starts there. A trial that stopped after each step of the tree stage showed that the tree builder makes the clone, even with the mux marked untouchable. The flow now
+
+* holds the clk_h net untouched through placement, so that no repair there splits it,
+* moves the divider, its next-state gate and the mux beside the clk_h tree's root after the tree is built, makes the divider a DFFHQNx2, and takes its clock from the clk_core tree buffer nearby whose arrival leaves clk_h just ahead of clk_core (``clkbuf_1_1_1_clk_core``, 201.6 ps, 66.6 um away), and
+* gives the registers of a cloned mux a clock buffer of their own, fed from the input of the nearest clk_h buffer, and removes the clone.
+
+The divider then read clk_h 595.2 ps against clk_core 598.2 ps (mean arrivals at SS, estimated wires), where the divider's own clock arrives at 201.6 ps. The own clock summary counts the divider among the clk_core sinks, so its skew figure reads 478.8 ps; without the divider the spread is that of the registers.
