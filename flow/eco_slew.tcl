@@ -8,6 +8,8 @@ set_parasitics_model
 set_propagated_clock [all_clocks]
 source $flow_dir/parasitics.tcl
 read_layout_parasitics eco_hold
+# read once without a corner, the SPEF reaches only the first corner's delay calculation
+foreach corner $corners { read_spef -corner $corner $build_dir/eco_hold.spef }
 
 # Slew that the ECO's new route left above or near the kit's 320 ps (r13: the clk_q mux's select
 # inverter at 362 ps at SS, a scan enable leaf at 328 ps at FF), and clock pins near sign-off's
@@ -52,27 +54,29 @@ dict for {name inst} $drivers {
 }
 puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $swapped swapped to SLVT"
 
-# A clock pin still near the limit has its net's registers in RVT, whose clock pin has 3% less
-# capacitance than LVT's, wherever their outputs' paths keep 50 ps of setup slack (r13: 60.5 ps
-# with an SLVT driver).
-set_max_transition $clock_slew_limit [current_design]
-set text [capture { report_check_types -max_slew -violators -corner typical }]
+# A net still near its limit has its registers in RVT, whose clock and scan enable pins have 2 to 3%
+# less capacitance than LVT's, wherever their outputs' paths keep 50 ps of setup slack (r13: a
+# clock pin at 60.5 ps and a scan enable leaf at 325 ps at FF with the drivers already SLVT).
 set registers 0
-foreach line [split $text \n] {
-  if {![regexp {^(\S+/CLK)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {![llength $outputs]} continue
-    set slack [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
-    if {$slack < 50} continue
-    set inst [[sta::sta_to_db_pin $load] getInst]
-    if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_R slower]} continue
-    $inst swapMaster [[ord::get_db] findMaster $slower]
-    incr registers
+foreach {corner limit pins} [list slow 310 * fast 310 * typical 58 */CLK] {
+  set_max_transition $limit [current_design]
+  set text [capture { report_check_types -max_slew -violators -corner $corner }]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    if {![string match $pins $name]} continue
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+      set inst [[sta::sta_to_db_pin $load] getInst]
+      if {![[$inst getMaster] isSequential]} continue
+      if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_R slower]} continue
+      set outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      if {![llength $outputs]} continue
+      if {[tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]] < 50} continue
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      incr registers
+    }
   }
 }
-puts "eco: $registers registers on clock nets near the limit swapped to RVT"
+puts "eco: $registers registers on nets near the slew limit swapped to RVT"
 
 save_stage eco_slew
 flow_finish
