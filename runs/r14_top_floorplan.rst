@@ -78,3 +78,49 @@ The first tree on this floorplan put the clk_h divider, which placement had left
 * gives the registers of a cloned mux a clock buffer of their own, fed from the input of the nearest clk_h buffer, and removes the clone.
 
 The divider then read clk_h 595.2 ps against clk_core 598.2 ps (mean arrivals at SS, estimated wires), where the divider's own clock arrives at 201.6 ps. The own clock summary counts the divider among the clk_core sinks, so its skew figure reads 478.8 ps; without the divider the spread is that of the registers.
+
+Full run
+--------
+
+The full run took the floorplan of fp4 from synthesis through placement, the tree, hold repair and global routing at 8 threads, on the partition views of r13. Placement again used 8 threads, so its result differs from the trial's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - placed
+     - +0.4
+     - +19.2
+     -
+   * - tree built, constraints read again
+     - -169.4
+     - -147.9
+     -
+   * - repaired at SS
+     - +19.3
+     - +6.8
+     -
+   * - fast-corner hold repair
+     -
+     -
+     - -4.2
+   * - global route, its parasitics
+     - -719.1
+     - -411.5
+     -
+
+The global route after hold repair, with thirty congestion iterations allowed, ended with no overflow on any layer (M2 45.6%, M3 34.1%, M4 39.3%, M5 26.9%, M6 45.8%, M7 13.2% of their tracks), against 89,428 overflowing tracks in r10::
+
+    M2             1124557        512763           45.60%             0 /  0 /  0
+    M4             1406171        552837           39.32%             0 /  0 /  0
+    M6             1318972        603650           45.77%             0 /  0 /  0
+    Total          8299882       2789830           33.61%             0 /  0 /  0
+
+On the global route's parasitics the clock trees fell apart: clk_core insertion read 1,078 ps (683 ps on estimated wires), skew 704 ps, and setup -719 ps. The latest registers sit behind the gated tree of merger lane 1, slot 3, whose leaf net spans 125 um from x = 277 to 401 um along the channel, with 450 um of guides, 79 fF, and 784 ps of slew at the registers. Routability-driven placement spread each slot's 137 registers along the channel beside the partition pins, and the tree builder clustered them as they stood. The run was stopped there, before repair, so the top has no detailed route, GDS or sign-off run. The next step is a tree that the routed wires support: the merger's slots kept together in the north strip, smaller clusters on the gated subtrees, and a clock wire estimate checked against the global route before hold repair.
+
+The top's 40 chains, traced in the netlist after hold repair and shifted in Verilator (tests/scan_shift), all pass with the partition netlist of r13.
+
+runs/r14_congestion_fp1.png and runs/r14_congestion_fp4.png show the overflowing gcells of trials fp1 and fp4 in red over the placed layout (scripts/congestion_image.py); runs/letaba_decap_congestion.png is that of r10, and runs/letaba_decap_place.png the placed top of the full run.

@@ -156,3 +156,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 0
      - 7,886 of 12,094 (65%)
+   * - r13
+     - letaba_port
+     - d36c51f (flow), fadc536 (RTL)
+     - slew and hold ECO on r12, GDS, SIGNOFF PASS
+     - +20.8 (SS, sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - 0
+     - 0
+     - 7,839 of 12,094 (65%)
+   * - r14
+     - letaba_decap
+     - d4ded06 (flow), 7aeea4e (RTL)
+     - floorplan trials; full run to global route (stopped)
+     - +19.3 after the tree; -719.1 on global-route parasitics
+     - 0 after the tree
+     - +6.8 (SS), -4.2 (FF)
+     - 0 (52,915 to 2,810 in the trials)
+     -
+     - 444.5 x 252.7 die, 68,726 cells after hold repair

@@ -4,25 +4,25 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after global placement](runs/letaba_decap_place.png)
 
-The picture is the top after global placement (run r05, 444.5 x 222.5 um), with the four partitions along the south edge, the SRAM row above them, the merger strip along the north edge and the supply grid hidden. The routed partition (run r12, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after placement (run r14, 444.5 x 252.7 um), with the four partitions along the south edge, the SRAM row above them, the north strip with the merger and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS on the derived outline, and its sign-off run ends SIGNOFF OPEN: slack passes in both modes at every corner, and the one miss left, the slew of one leaf of the scan enable's tree, is listed in signoff/pending. The top `letaba_decap` has its clock tree and hold repair, but its global route overflows in the centre of the SRAM row and the north strip, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r13, see the table). The top `letaba_decap` now routes globally with no overflow on the floorplan of r14, which widens the north strip and moves the pass-through bus onto it, but its clock trees do not hold up on the global route's parasitics, so it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
 | bench (`signoff run --only lock,design,bench`), both levels | PASS, 10 runs in about 40 s | 7aeea4e |
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
-| mutants, both levels (in CI) | pass; survivors: realigner.v:157 at the top, realigner.v:72, mac_ingress.v:77 and aes256_ctr.v:211 at the partition, each still without a test that kills it (runs/r07_ci_placement.rst) | clean-clone CI run of 7aeea4e, 24 min 26 s, PASS |
+| mutants, both levels (in CI) | pass: partition 29 of 30 and 18 of 20 in control logic, top 30 of 30 and 19 of 20; four survivors without a killing test, listed under Open items | signoff --only mutants on the RTL of 7aeea4e |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
-| partition, routed and signed off | SIGNOFF OPEN: 25 checks pass, among them slack in both modes at SS, TT and FF (setup +21.1 ps at SS); open: electrical, one leaf net of the scan enable's tree at up to 0.354 ns of slew at FF against 0.32 ns | r12, layout of 6d56d47 on the RTL of fadc536, run on 39d1856 |
-| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r12 netlist, 6d56d47 |
-| partition's first route on the derived outline | SIGNOFF OPEN with a shift FF hold miss (-1.7 ps) and FF slew on one tie cell's 72 loads, both closed in r12 | r09, d13f4b0 |
-| top clock tree and hold repair | built: clk_core 691 ps insertion and 105 ps skew on estimated wires; setup -167.9 ps (scan ports, counters), hold met after 13,948 buffers | r10, 6a89cd2 |
-| top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r10 |
-| top global route | does not converge: 89,428 overflowing tracks after two iterations, 158,037 after thirty, over the SRAMs at C12 and along the channel | r10, 6a89cd2 |
-| top setup fixes (own incrementer per counter, scan port budget) | +21.2 ps setup and +9.9 ps hold after the tree, not yet routed | r11 trial, 7aeea4e |
+| partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +20.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them | r13, layout of d36c51f on the RTL of fadc536 |
+| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r13 netlist |
+| partition's earlier routes | r09 and r12 ended SIGNOFF OPEN (FF hold in shift, tie and scan enable slews), closed in r12 and r13 | r09, r12 |
+| top floorplan for routability | the centre of the SRAM row lacked horizontal tracks (r10); trials went from 52,915 to 2,810 overflowing tracks after four iterations, and the full run routed globally with no overflow (DR-22) | r14, d4ded06 |
+| top clock tree and hold repair | on estimated wires clk_core 683 ps insertion, clk_h balanced to it (mean 626 against 595 ps), setup +19.3 ps and hold +6.8 ps at SS, FF hold -4.2 ps after repair | r14 |
+| top on global-route parasitics | clk_core insertion 1,078 ps and skew 704 ps, setup -719 ps: the gated merger subtrees span up to 125 um, so the run was stopped | r14 |
+| top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r14 |
 | top detailed route, GDS, sign-off, flat checks | not reached | |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
@@ -31,7 +31,7 @@ Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv
 
 RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test.
 
-The outlines follow from the placed partition at 58% utilization (`make outline`, flow/outline.tcl): a partition core outline of 110.862 x 111.240 um and a die of 444.528 x 222.480 um (aspect 2.0), with the four partitions abutting along the south edge, the 84 um SRAM row above them and channels of 11.34 um. The derivation is in the specification (Floorplan, Size) and runs/r04_r05_outline_and_top_closure.rst.
+The outlines follow from the placed partition at 58% utilization (`make outline`, flow/outline.tcl): a partition core outline of 110.862 x 111.240 um and a die of 444.528 x 222.480 um, with the four partitions abutting along the south edge, the 84 um SRAM row above them and channels of 11.34 um. The top's global route then showed the north strip too narrow, so the die grows north by 30.24 um to 444.528 x 252.720 um (aspect 1.76), with the channel unchanged and the partition outline unchanged (DR-22). The derivation is in the specification (Floorplan, Size), runs/r04_r05_outline_and_top_closure.rst and runs/r14_top_floorplan.rst.
 
 ## Targets
 
@@ -39,21 +39,42 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 888.888 ps | +21.1 ps setup at sign-off (the flow read +18.9 ps); hold met in both modes at every corner | r12 |
-| clk_core period, top | 888.888 ps | -167.9 ps after the tree; +21.2 ps with the fixes of 7aeea4e | r10, r11 trial |
+| clk_core period, partition | 888.888 ps | +20.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r13 |
+| clk_core period, top | 888.888 ps | +19.3 ps after the tree on estimated wires, -719.1 ps on global-route parasitics | r14 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
-| skew per domain | 100 ps | partition clk_core 53.9 ps, clk_q 13.4 ps; top clk_core 105.1 ps on estimated wires; flat figure not measured | r12, r10 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 312.3 ps and 317.0 ps; top 691.0 ps clk_core and 614.1 ps clk_h on estimated wires | r12, r10 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -72.3 ps at SS (miss); top -95.3 ps on estimated wires | r12, r10 |
+| skew per domain | 100 ps | partition clk_core 51.4 ps, clk_q 14.3 ps; top clk_h 42.9 ps and ring_clk 26.1 ps on estimated wires, clk_core not separated from the divider's early tap; flat figure not measured | r13, r14 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 310.3 ps and 308.4 ps; top 683.2 ps clk_core and 652.2 ps clk_h on estimated wires, 1,078 ps clk_core on global-route parasitics | r13, r14 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -63.5 ps at SS (miss); top -146.8 ps both ways on estimated wires (miss) | r13, r14 |
 | port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured | r12 |
 | SLVT share | 25% of cells | partition 0.6%, top 3.2% after the tree (SLVT clock buffers) | r09, r10 |
-| partition utilization | 58% | 58.9% placed, 65% routed | r12 |
-| top channel, north strip | 12 um | 11.34 um each | r10 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.27% (VDD); top not routed | r09 |
-| placed cells | about 120,000 | about 280,000 with repair buffers (4 x 51,000 + 74,000), open | r09, r10 |
+| partition utilization | 58% | 58.9% placed, 65% routed | r12, r13 |
+| top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check; top not routed | r13 |
+| placed cells | about 120,000 | about 273,000 with repair buffers (4 x 51,000 + 68,726 at the top after hold repair), open | r12, r14 |
+
+## Open items
+
+Four mutants survive the benches. Each was traced by hand on the RTL and run with the mutation applied to a copy of it (all ten bench runs, and seeds 2 to 6 for the last three), and none changes the data or status of any frame that the specification defines:
+
+| mutant | what it changes | why no bench run fails |
+|---|---|---|
+| realigner.v:157, the end FIFO's reset lost (top, port 2) | a stale end record after a reset of one clk_core cycle | the specification requires resets of at least 64 cycles and defines nothing shorter |
+| realigner.v:72, `~esp_end_stage` stuck at 1 | a word after an ESP frame's last word may be taken a cycle early | two ESP last words never arrive in consecutive cycles |
+| mac_ingress.v:77, `fifo_valid` stuck at 1 in `advance` | one bubble when the parser resumes, so 16 beats wait behind it instead of 17 | the specification bounds only the 16-beat FIFO |
+| aes256_ctr.v:211, `state_late` stuck at 1 out of reset | a block leaves the first stage in 27 cycles instead of 28, in order | the specification gives only the 14-cycle throughput |
+
+A killing test needs a cycle-exact rule that the specification does not state, and a cycle-accurate reference for the bench. Both bars of sign-off's mutants check are met without them.
+
+Other open items, each also in signoff/pending where sign-off can name it:
+
+* The top's clock trees fall apart on global-route parasitics (r14). Its detailed route, GDS, sign-off and the flat checks (scripts/own_checks.sh) wait for a tree that holds there.
+* The clk_q to clk_core crossing of the partition (-63.5 ps at SS) and the clk_core to clk_h crossings of the top (-146.8 ps on estimated wires) miss the 60 ps target.
+* About 273,000 placed cells against about 120,000.
+* The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
+* The flow repeats some lines: the top's tree script and the shared one, the two global-route hold sessions, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
 
 ## Layout of the repository
 
