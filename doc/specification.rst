@@ -663,7 +663,7 @@ Every partition port is registered inside the partition, so no path runs through
 Clock tree
 ~~~~~~~~~~
 
-clk_core enters on the west edge. The top builds a buffered trunk to the centre of the channel and a balanced tree to the four partition clock pins, which sit at the same place on each partition, and balances its own registers and SRAM clock pins to the partitions' internal insertion delay. Each divided clock has a delay stage at its root to match the clk_core registers it meets. Both pass-through stages hang on one balanced branch.
+clk_core enters on the west edge. The top builds a buffered trunk to the centre of the channel and a balanced tree to the four partition clock pins, which sit at the same place on each partition, and balances its own registers and SRAM clock pins to the partitions' internal insertion delay. Each divided clock has a delay stage at its root to match the clk_core registers it meets. At the top the clk_h divider sits beside the clk_h tree's root and takes clk_core from the nearby tree buffer whose arrival brings clk_h closest to the clk_core registers' mean without passing it, and the delay stage makes up the rest. Both pass-through stages hang on one balanced branch.
 
 .. list-table::
    :header-rows: 1
