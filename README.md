@@ -2,7 +2,7 @@
 
 Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each port takes MACsec frames (IEEE 802.1AE, GCM-AES-256 and GCM-AES-XPN-256) or IPsec ESP packets (AES-256-GCM, also inside UDP on port 4500) from its MAC, checks the ICV and the 64-bit replay window, strips the security headers, ICV and padding, and the four ports' plaintext is merged onto one 256-bit fabric bus. The block is built in ASAP7 at 1.125 GHz at the SS corner (0.63 V, 100 C) as a port partition (`letaba_port`, hardened once and placed four times) under a top (`letaba_decap`) that holds the SA tables in eight SRAMs.
 
-![letaba_decap after global placement](runs/letaba_decap_place.png)
+![letaba_decap after placement](runs/letaba_decap_place.png)
 
 The picture is the top after placement (run r14, 444.5 x 252.7 um), with the four partitions along the south edge, the SRAM row above them, the north strip with the merger and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
 
