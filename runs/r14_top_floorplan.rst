@@ -112,7 +112,7 @@ The full run took the floorplan of fp4 from synthesis through placement, the tre
      - -411.5
      -
 
-The global route after hold repair, with thirty congestion iterations allowed, ended with no overflow on any layer (M2 45.6%, M3 34.1%, M4 39.3%, M5 26.9%, M6 45.8%, M7 13.2% of their tracks), against 89,428 overflowing tracks in r10::
+The global route after hold repair, with thirty congestion iterations allowed, needed fifteen of them and then ended with no overflow on any layer (M2 45.6%, M3 34.1%, M4 39.3%, M5 26.9%, M6 45.8%, M7 13.2% of their tracks), against 89,428 overflowing tracks in r10::
 
     M2             1124557        512763           45.60%             0 /  0 /  0
     M4             1406171        552837           39.32%             0 /  0 /  0

@@ -19,7 +19,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +20.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them | r13, layout of d36c51f on the RTL of fadc536 |
 | partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS | r13 netlist |
 | partition's earlier routes | r09 and r12 ended SIGNOFF OPEN (FF hold in shift, tie and scan enable slews), closed in r12 and r13 | r09, r12 |
-| top floorplan for routability | the centre of the SRAM row lacked horizontal tracks (r10); trials went from 52,915 to 2,810 overflowing tracks after four iterations, and the full run routed globally with no overflow (DR-22) | r14, d4ded06 |
+| top floorplan for routability | the centre of the SRAM row lacked horizontal tracks (r10); trials went from 52,915 to 2,810 overflowing tracks after four iterations, and the full run routed globally with no overflow after 15 congestion iterations (DR-22) | r14, d4ded06 |
 | top clock tree and hold repair | on estimated wires clk_core 683 ps insertion, clk_h balanced to it (mean 626 against 595 ps), setup +19.3 ps and hold +6.8 ps at SS, FF hold -4.2 ps after repair | r14 |
 | top on global-route parasitics | clk_core insertion 1,078 ps and skew 704 ps, setup -719 ps: the gated merger subtrees span up to 125 um, so the run was stopped | r14 |
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r14 |
