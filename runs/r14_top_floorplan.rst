@@ -119,7 +119,7 @@ The global route after hold repair, with thirty congestion iterations allowed, n
     M6             1318972        603650           45.77%             0 /  0 /  0
     Total          8299882       2789830           33.61%             0 /  0 /  0
 
-On the global route's parasitics the clock trees fell apart: clk_core insertion read 1,078 ps (683 ps on estimated wires), skew 704 ps, and setup -719 ps. The latest registers sit behind the gated tree of merger lane 1, slot 3, whose leaf net spans 125 um from x = 277 to 401 um along the channel, with 450 um of guides, 79 fF, and 784 ps of slew at the registers. Routability-driven placement spread each slot's 137 registers along the channel beside the partition pins, and the tree builder clustered them as they stood. The trunk slowed as well: one segment of the clk_core tree took 142 ps on the route's parasitics. The clock nets' guides measure 14.4 mm on M2 and 12.5 mm on M3, against 11.1, 14.3, 4.8 and 2.4 mm on M4 to M7. With 0.57 um gcells and 15,093 clock pins, the M2 and M3 guides are about one gcell and a half a pin, so they are mostly the pins' access and the clock wires run on M4 to M7 as the settings ask. A trial from the same placement with the tree's leaf clusters held to 30 um (fp8) read 940 ps of insertion, a mean of 732 ps and 586 ps of skew on the global route's parasitics (683 and 592 ps on estimated wires), so the clusters are not the main cause. The mean moved by 140 ps and the latest registers by 260 ps, which pointed at the tree's wire estimate, set for M5. A second trial (fp9) built the tree on an M3 estimate, whose resistance per um is 1.9 times M5's. It read 754 ps of insertion on estimated wires and 991 ps, a mean of 763 ps and 594 ps of skew on the global route's parasitics (after 18 congestion iterations, no overflow), no better. The layer of the estimate is not the cause either; the next session compares the estimated and global-route parasitics of the trunk's nets one by one. The run was stopped there, before repair, so the top has no detailed route, GDS or sign-off run. The next step is a tree that the routed wires support: a clock wire estimate checked against the global route before hold repair, and the merger's slots kept together in the north strip.
+On the global route's parasitics the clock trees fell apart: clk_core insertion read 1,078 ps (683 ps on estimated wires), skew 704 ps, and setup -719 ps. The latest registers sit behind the gated tree of merger lane 1, slot 3, whose leaf net spans 125 um from x = 277 to 401 um along the channel, with 450 um of guides, 79 fF, and 784 ps of slew at the registers. Routability-driven placement spread each slot's 137 registers along the channel beside the partition pins, and the tree builder clustered them as they stood. The trunk slowed as well: one segment of the clk_core tree took 142 ps on the route's parasitics. The clock nets' guides measure 14.4 mm on M2 and 12.5 mm on M3, against 11.1, 14.3, 4.8 and 2.4 mm on M4 to M7. With 0.57 um gcells and 15,093 clock pins, the M2 and M3 guides are about one gcell and a half a pin, so they are mostly the pins' access and the clock wires run on M4 to M7 as the settings ask. A trial from the same placement with the tree's leaf clusters held to 30 um (fp8) read 940 ps of insertion, a mean of 732 ps and 586 ps of skew on the global route's parasitics (683 and 592 ps on estimated wires), so the clusters are not the main cause. The mean moved by 140 ps and the latest registers by 260 ps, which pointed at the tree's wire estimate, set for M5. A second trial (fp9) built the tree on an M3 estimate, whose resistance per um is 1.9 times M5's. It read 754 ps of insertion on estimated wires and 991 ps, a mean of 763 ps and 594 ps of skew on the global route's parasitics (after 18 congestion iterations, no overflow), no better. The layer of the estimate is not the cause either. Net by net, on the full run's global route, most clock nets keep their estimated delay, and a few grow by 100 to 214 ps from their driver to their first load: ``clknet_5_19_0_clk_core_regs`` 62 to 276 ps, two nets of the buffers that repair put on the clk_core root 67 to 197 ps and 77 to 187 ps, and merger slot nets up to 62 to 193 ps. Those nets are the next step, to be routed without detours or split. The run was stopped there, before repair, so the top has no detailed route, GDS or sign-off run. The next step is a tree that the routed wires support: a clock wire estimate checked against the global route before hold repair, and the merger's slots kept together in the north strip.
 
 The top's 40 chains, traced in the netlist after hold repair and shifted in Verilator (tests/scan_shift), all pass with the partition netlist of r13.
 
