@@ -122,7 +122,7 @@ SRAMs, clock muxes, clock gates and synchronizers are instantiated only through 
 Data flow
 ---------
 
-``mac_ingress`` captures each 64-bit beat on clk_q and writes it into a FIFO that the parser reads on clk_core. The parser finds the SecTAG or the ESP header and sends the lookup key to ``hash_lookup``. A MACsec key is the SCI with the association number (AN), and an ESP key is the SPI alone, as RFC 4301, section 4.1 allows for unicast SAs. On a hit ``key_dist`` broadcasts the SA's key, H, context, mode flags and window bottom in five beats of the shared key bus, and the port captures the beats marked with its own valid. The AES engine encrypts J0 for the tag mask and then the counter blocks. GHASH absorbs the AAD, the ciphertext and the length block. The realigner XORs the keystream into the ciphertext, drops everything that is not plaintext and packs 128-bit words toward the merger.
+``mac_ingress`` captures each 64-bit beat on clk_q and writes it into a FIFO that the parser reads on clk_core. The parser finds the SecTAG or the ESP header and sends the lookup key to ``hash_lookup``. A MACsec key is the SCI with the association number (AN), and an ESP key is the SPI alone, as RFC 4301, section 4.1 allows for unicast SAs. On a hit ``key_dist`` broadcasts the SA's key, H, context, mode flags and window bottom in five beats of the shared key bus, and the port captures the beats marked with its own valid. The AES engine encrypts J0 for the tag mask and then the counter blocks. GHASH absorbs the AAD, the ciphertext and the length block. The realigner XORs the keystream into the ciphertext, drops everything that is not plaintext and packs 128-bit words toward the merger. While the parser is stalled, ``mac_ingress`` loads its oldest beat into its read register without waiting for the parser, so it holds 17 beats (16 FIFO entries and the read register) before ``mac_tready`` falls.
 
 At the end of every frame the port sends one replay record (SA index, inferred PN, ICV result) to ``replay_check``. For a frame whose ICV passed, the SA's next PN and bitmap are read, checked and written back within 6 clk_core cycles. The merger holds each frame's last beat until that answer has arrived, then sends it with the frame status in ``fab_tuser``. Frames stay whole per port, and beats of different ports interleave on the fabric bus.
 
@@ -149,7 +149,7 @@ One AES-256 round per cycle gives one block every 14 clk_core cycles, 128 bits x
      - 94
      - 1,316
 
-A minimum MACsec frame with an SCI needs four GHASH multiplies (two AAD blocks, one data block, the length block) inside its 28 AES cycles, so a multiply may take at most 7 cycles. A multiply takes ceil(128 / ``GHASH_DIGIT``) cycles, so ``GHASH_DIGIT`` is at least 19. Its legal range is 19 to 32 and the default is 19. If a round does not fit one clk_core cycle at SS, the round is split in two stages that interleave two counter blocks, which keeps 14 cycles a block.
+A minimum MACsec frame with an SCI needs four GHASH multiplies (two AAD blocks, one data block, the length block) inside its 28 AES cycles, so a multiply may take at most 7 cycles. A multiply takes ceil(128 / ``GHASH_DIGIT``) cycles, so ``GHASH_DIGIT`` is at least 19. Its legal range is 19 to 32 and the default is 19. If a round does not fit one clk_core cycle at SS, the round is split in two stages that interleave two counter blocks, which keeps 14 cycles a block. The engine sets its result valid on the 28th clk_core edge after the edge that accepts a block, whichever stage the block enters, while its result register is free.
 
 The throughput figure ``block_cycles`` is measured by the workload run for each port over the frames marked for it. It is the number of clk_core cycles from the fabric beat that ends the first marked frame to the beat that ends the last, divided by the AES blocks (J0 and one per 16 bytes of ciphertext) of every marked frame after the first, and the figure is the largest of the four ports. A frame ends up to about 80 cycles after its last AES block, depending on its length and on the other ports' beats on the fabric. The workload therefore repeats one sequence of frame lengths on each port, with the same blocks on every port, and marks the frames from the first of the second repetition to the first of the last. Both ends then see the same frame under the same traffic, so their latencies cancel. The run fails when the two end frames are not equal.
 

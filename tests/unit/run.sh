@@ -47,11 +47,13 @@ run() {
 }
 
 run aes256_ctr tests/unit/aes256_ctr_tb.v rtl/aes256_ctr.v rtl/aes_sbox.v -- +vectors="$out/aes.hex"
+run aes256_ctr_latency tests/unit/aes256_ctr_latency_tb.v rtl/aes256_ctr.v rtl/aes_sbox.v -- +vectors="$out/aes.hex"
 for digit in 19 24 27 32; do
   run ghash_$digit -P ghash_tb.DIGIT=$digit tests/unit/ghash_tb.v rtl/ghash.v rtl/aes256_ctr.v rtl/aes_sbox.v -- +vectors="$out/gcm.hex"
 done
 run port_clock tests/unit/port_clock_tb.v rtl/port_clock.v rtl/clock_mux.v $cells --
 run mac_ingress tests/unit/mac_ingress_tb.v rtl/mac_ingress.v rtl/port_clock.v rtl/clock_mux.v $cells --
+run mac_ingress_stall tests/unit/mac_ingress_stall_tb.v rtl/mac_ingress.v rtl/port_clock.v rtl/clock_mux.v $cells --
 run sram tests/unit/sram_tb.v tests/unit/sram_models.v rtl/sram_256x256.v rtl/sram_256x128.v --
 run wrappers tests/unit/wrappers_tb.v rtl/clock_mux.v rtl/clock_gate.v rtl/sync_cell.v $cells --
 
@@ -61,6 +63,7 @@ run replay_check tests/unit/replay_check_tb.v rtl/replay_check.v rtl/round_robin
 
 run reg_ring tests/unit/reg_ring_tb.v rtl/reg_ring.v rtl/ring_request.v rtl/ring_scoreboard.v rtl/ring_counters.v rtl/sync_cell.v rtl/clock_gate.v $cells --
 run merger tests/unit/merger_tb.v rtl/merger.v rtl/merger_lane.v rtl/clock_gate.v $cells --
+run realigner_stream tests/unit/realigner_stream_tb.v rtl/realigner.v rtl/shift_queue.v rtl/small_fifo.v rtl/clock_gate.v $cells --
 
 if [ $failures -ne 0 ]; then
   echo "unit tests: $failures failed"

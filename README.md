@@ -14,7 +14,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 |---|---|---|
 | bench (`signoff run --only lock,design,bench`), both levels | PASS, 10 runs in about 40 s | 7aeea4e |
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
-| mutants, both levels (in CI) | pass: partition 29 of 30 and 18 of 20 in control logic, top 30 of 30 and 19 of 20; four survivors without a killing test, listed under Open items | signoff --only mutants on the RTL of 7aeea4e |
+| mutants, both levels (in CI) | pass: partition 29 of 30 and 18 of 20 in control logic, top 30 of 30 and 19 of 20; of the four survivors three are killed by unit benches that the check does not run, one has no legal killing test (Open items) | signoff --only mutants on the RTL of 7aeea4e |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
 | partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +0.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them, on the outline of DR-24 (111.024 x 111.240 um); r13 passed on the outline of the RTL freeze (setup +20.8 ps) | r16, flow of 9aa1c97 on the RTL of fadc536; r13 |
 | partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS (not run again on r16's netlist) | r13 netlist |
@@ -58,16 +58,16 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 
 ## Open items
 
-Four mutants survive the benches. Each was traced by hand on the RTL and run with the mutation applied to a copy of it (all ten bench runs, and seeds 2 to 6 for the last three), and none changes the data or status of any frame that the specification defines:
+Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three of them are now killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench, so its survivor count is unchanged (`signoff run --only mutants` on both levels passed again on the RTL of 2c8e3ff).
 
-| mutant | what it changes | why no bench run fails |
+| mutant | what it changes | killing test |
 |---|---|---|
-| realigner.v:157, the end FIFO's reset lost (top, port 2) | a stale end record after a reset of one clk_core cycle | the specification requires resets of at least 64 cycles and defines nothing shorter |
-| realigner.v:72, `~esp_end_stage` stuck at 1 | a word after an ESP frame's last word may be taken a cycle early | two ESP last words never arrive in consecutive cycles |
-| mac_ingress.v:77, `fifo_valid` stuck at 1 in `advance` | one bubble when the parser resumes, so 16 beats wait behind it instead of 17 | the specification bounds only the 16-beat FIFO |
-| aes256_ctr.v:211, `state_late` stuck at 1 out of reset | a block leaves the first stage in 27 cycles instead of 28, in order | the specification gives only the 14-cycle throughput |
+| realigner.v:72, `~esp_end_stage` stuck at 1 | a one-word ESP frame taken in the cycle its end record is pushed loses that record when the end FIFO is full | tests/unit/realigner_stream_tb.v (`FAIL frame 2 byte 0`) |
+| mac_ingress.v:77, `fifo_valid` stuck at 1 in `advance` | 16 beats held behind a stalled parser instead of 17 | tests/unit/mac_ingress_stall_tb.v (`FAIL stall 0`) |
+| aes256_ctr.v:211, `state_late` stuck at 1 out of reset | a block's result valid 27 cycles after its accept instead of 28 | tests/unit/aes256_ctr_latency_tb.v (`FAIL block 0`) |
+| realigner.v:157, the end FIFO's reset lost (top, port 2) | a stale end record after a reset of one clk_core cycle | none: the fault needs an ESP last word accepted on the final reset edge, and the sequencer's valid is low from the second reset edge on, so any reset of 2 or more cycles clears it. The realigner bench fails with a 1-cycle reset and passes with 2 and 64; the specification requires 64 |
 
-A killing test needs a cycle-exact rule that the specification does not state, and a cycle-accurate reference for the bench. Both bars of sign-off's mutants check are met without them.
+The top bench cannot see the first of these, since the sequencer never sends two ESP last words in consecutive cycles. The specification now states the AES result latency and the 17 beats that the ingress holds, which the second and third tests check.
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
