@@ -18,7 +18,8 @@ legalizer_padding
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# overflow, met only at the top, is left to the detailed router, whose stage fails on any violation
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 check_legality
 estimate_parasitics -global_routing
 write_summary grt_shift

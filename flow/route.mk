@@ -26,7 +26,7 @@ $(2)/route.sha: $(2)/grt_shift.odb FORCE
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_hold.sha: $(2)/eco.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE

@@ -206,3 +206,13 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      -
      - 445.8 x 253.8 die
+   * - r18
+     - letaba_decap
+     - this record's commit (flow), r17's placement and tree
+     - global route with repair, hold repair, detailed route (stopped in iteration 3)
+     - -147.6 after repair on the global route
+     -
+     - -1.4 (FF) after repair, 15,307 hold buffers
+     - none after 20 iterations
+     - 104,165, 72,047, 71,196 (router, iterations 0 to 2)
+     - 445.8 x 253.8 die

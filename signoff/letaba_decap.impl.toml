@@ -62,116 +62,138 @@ top_supply_layer = "M9"
 # writes the list from the top's power grid, three feed points a bump along its strap
 [power]
 sources.VDD = [
-  ["M9", 9.140, 25.240], ["M9", 9.140, 31.240], ["M9", 9.140, 37.240],
-  ["M9", 49.140, 25.240], ["M9", 49.140, 31.240], ["M9", 49.140, 37.240],
-  ["M9", 89.140, 25.240], ["M9", 89.140, 31.240], ["M9", 89.140, 37.240],
-  ["M9", 129.140, 25.240], ["M9", 129.140, 31.240], ["M9", 129.140, 37.240],
-  ["M9", 169.140, 25.240], ["M9", 169.140, 31.240], ["M9", 169.140, 37.240],
-  ["M9", 209.140, 25.240], ["M9", 209.140, 31.240], ["M9", 209.140, 37.240],
-  ["M9", 249.140, 25.240], ["M9", 249.140, 31.240], ["M9", 249.140, 37.240],
-  ["M9", 289.140, 25.240], ["M9", 289.140, 31.240], ["M9", 289.140, 37.240],
-  ["M9", 329.140, 25.240], ["M9", 329.140, 31.240], ["M9", 329.140, 37.240],
-  ["M9", 369.140, 25.240], ["M9", 369.140, 31.240], ["M9", 369.140, 37.240],
-  ["M9", 409.140, 25.240], ["M9", 409.140, 31.240], ["M9", 409.140, 37.240],
-  ["M9", 29.140, 65.240], ["M9", 29.140, 71.240], ["M9", 29.140, 77.240],
-  ["M9", 69.140, 65.240], ["M9", 69.140, 71.240], ["M9", 69.140, 77.240],
-  ["M9", 109.140, 65.240], ["M9", 109.140, 71.240], ["M9", 109.140, 77.240],
-  ["M9", 149.140, 65.240], ["M9", 149.140, 71.240], ["M9", 149.140, 77.240],
-  ["M9", 189.140, 65.240], ["M9", 189.140, 71.240], ["M9", 189.140, 77.240],
-  ["M9", 229.140, 65.240], ["M9", 229.140, 71.240], ["M9", 229.140, 77.240],
-  ["M9", 269.140, 65.240], ["M9", 269.140, 71.240], ["M9", 269.140, 77.240],
-  ["M9", 309.140, 65.240], ["M9", 309.140, 71.240], ["M9", 309.140, 77.240],
-  ["M9", 349.140, 65.240], ["M9", 349.140, 71.240], ["M9", 349.140, 77.240],
-  ["M9", 389.140, 65.240], ["M9", 389.140, 71.240], ["M9", 389.140, 77.240],
-  ["M9", 429.140, 65.240], ["M9", 429.140, 71.240], ["M9", 429.140, 77.240],
-  ["M9", 9.140, 105.240], ["M9", 9.140, 111.240], ["M9", 9.140, 117.240],
-  ["M9", 49.140, 105.240], ["M9", 49.140, 111.240], ["M9", 49.140, 117.240],
-  ["M9", 89.140, 105.240], ["M9", 89.140, 111.240], ["M9", 89.140, 117.240],
-  ["M9", 129.140, 105.240], ["M9", 129.140, 111.240], ["M9", 129.140, 117.240],
-  ["M9", 169.140, 105.240], ["M9", 169.140, 111.240], ["M9", 169.140, 117.240],
-  ["M9", 209.140, 105.240], ["M9", 209.140, 111.240], ["M9", 209.140, 117.240],
-  ["M9", 249.140, 105.240], ["M9", 249.140, 111.240], ["M9", 249.140, 117.240],
-  ["M9", 289.140, 105.240], ["M9", 289.140, 111.240], ["M9", 289.140, 117.240],
-  ["M9", 329.140, 105.240], ["M9", 329.140, 111.240], ["M9", 329.140, 117.240],
-  ["M9", 369.140, 105.240], ["M9", 369.140, 111.240], ["M9", 369.140, 117.240],
-  ["M9", 409.140, 105.240], ["M9", 409.140, 111.240], ["M9", 409.140, 117.240],
-  ["M9", 29.140, 145.240], ["M9", 29.140, 151.240], ["M9", 29.140, 157.240],
-  ["M9", 69.140, 145.240], ["M9", 69.140, 151.240], ["M9", 69.140, 157.240],
-  ["M9", 109.140, 145.240], ["M9", 109.140, 151.240], ["M9", 109.140, 157.240],
-  ["M9", 149.140, 145.240], ["M9", 149.140, 151.240], ["M9", 149.140, 157.240],
-  ["M9", 189.140, 145.240], ["M9", 189.140, 151.240], ["M9", 189.140, 157.240],
-  ["M9", 229.140, 145.240], ["M9", 229.140, 151.240], ["M9", 229.140, 157.240],
-  ["M9", 269.140, 145.240], ["M9", 269.140, 151.240], ["M9", 269.140, 157.240],
-  ["M9", 309.140, 145.240], ["M9", 309.140, 151.240], ["M9", 309.140, 157.240],
-  ["M9", 349.140, 145.240], ["M9", 349.140, 151.240], ["M9", 349.140, 157.240],
-  ["M9", 389.140, 145.240], ["M9", 389.140, 151.240], ["M9", 389.140, 157.240],
-  ["M9", 429.140, 145.240], ["M9", 429.140, 151.240], ["M9", 429.140, 157.240],
-  ["M9", 9.140, 185.240], ["M9", 9.140, 191.240], ["M9", 9.140, 197.240],
-  ["M9", 49.140, 185.240], ["M9", 49.140, 191.240], ["M9", 49.140, 197.240],
-  ["M9", 89.140, 185.240], ["M9", 89.140, 191.240], ["M9", 89.140, 197.240],
-  ["M9", 129.140, 185.240], ["M9", 129.140, 191.240], ["M9", 129.140, 197.240],
-  ["M9", 169.140, 185.240], ["M9", 169.140, 191.240], ["M9", 169.140, 197.240],
-  ["M9", 209.140, 185.240], ["M9", 209.140, 191.240], ["M9", 209.140, 197.240],
-  ["M9", 249.140, 185.240], ["M9", 249.140, 191.240], ["M9", 249.140, 197.240],
-  ["M9", 289.140, 185.240], ["M9", 289.140, 191.240], ["M9", 289.140, 197.240],
-  ["M9", 329.140, 185.240], ["M9", 329.140, 191.240], ["M9", 329.140, 197.240],
-  ["M9", 369.140, 185.240], ["M9", 369.140, 191.240], ["M9", 369.140, 197.240],
-  ["M9", 409.140, 185.240], ["M9", 409.140, 191.240], ["M9", 409.140, 197.240],
+  ["M9", 9.140, 20.900], ["M9", 9.140, 26.900], ["M9", 9.140, 32.900],
+  ["M9", 49.140, 20.900], ["M9", 49.140, 26.900], ["M9", 49.140, 32.900],
+  ["M9", 89.140, 20.900], ["M9", 89.140, 26.900], ["M9", 89.140, 32.900],
+  ["M9", 129.140, 20.900], ["M9", 129.140, 26.900], ["M9", 129.140, 32.900],
+  ["M9", 169.140, 20.900], ["M9", 169.140, 26.900], ["M9", 169.140, 32.900],
+  ["M9", 209.140, 20.900], ["M9", 209.140, 26.900], ["M9", 209.140, 32.900],
+  ["M9", 249.140, 20.900], ["M9", 249.140, 26.900], ["M9", 249.140, 32.900],
+  ["M9", 289.140, 20.900], ["M9", 289.140, 26.900], ["M9", 289.140, 32.900],
+  ["M9", 329.140, 20.900], ["M9", 329.140, 26.900], ["M9", 329.140, 32.900],
+  ["M9", 369.140, 20.900], ["M9", 369.140, 26.900], ["M9", 369.140, 32.900],
+  ["M9", 409.140, 20.900], ["M9", 409.140, 26.900], ["M9", 409.140, 32.900],
+  ["M9", 29.140, 60.900], ["M9", 29.140, 66.900], ["M9", 29.140, 72.900],
+  ["M9", 69.140, 60.900], ["M9", 69.140, 66.900], ["M9", 69.140, 72.900],
+  ["M9", 109.140, 60.900], ["M9", 109.140, 66.900], ["M9", 109.140, 72.900],
+  ["M9", 149.140, 60.900], ["M9", 149.140, 66.900], ["M9", 149.140, 72.900],
+  ["M9", 189.140, 60.900], ["M9", 189.140, 66.900], ["M9", 189.140, 72.900],
+  ["M9", 229.140, 60.900], ["M9", 229.140, 66.900], ["M9", 229.140, 72.900],
+  ["M9", 269.140, 60.900], ["M9", 269.140, 66.900], ["M9", 269.140, 72.900],
+  ["M9", 309.140, 60.900], ["M9", 309.140, 66.900], ["M9", 309.140, 72.900],
+  ["M9", 349.140, 60.900], ["M9", 349.140, 66.900], ["M9", 349.140, 72.900],
+  ["M9", 389.140, 60.900], ["M9", 389.140, 66.900], ["M9", 389.140, 72.900],
+  ["M9", 429.140, 60.900], ["M9", 429.140, 66.900], ["M9", 429.140, 72.900],
+  ["M9", 9.140, 100.900], ["M9", 9.140, 106.900], ["M9", 9.140, 112.900],
+  ["M9", 49.140, 100.900], ["M9", 49.140, 106.900], ["M9", 49.140, 112.900],
+  ["M9", 89.140, 100.900], ["M9", 89.140, 106.900], ["M9", 89.140, 112.900],
+  ["M9", 129.140, 100.900], ["M9", 129.140, 106.900], ["M9", 129.140, 112.900],
+  ["M9", 169.140, 100.900], ["M9", 169.140, 106.900], ["M9", 169.140, 112.900],
+  ["M9", 209.140, 100.900], ["M9", 209.140, 106.900], ["M9", 209.140, 112.900],
+  ["M9", 249.140, 100.900], ["M9", 249.140, 106.900], ["M9", 249.140, 112.900],
+  ["M9", 289.140, 100.900], ["M9", 289.140, 106.900], ["M9", 289.140, 112.900],
+  ["M9", 329.140, 100.900], ["M9", 329.140, 106.900], ["M9", 329.140, 112.900],
+  ["M9", 369.140, 100.900], ["M9", 369.140, 106.900], ["M9", 369.140, 112.900],
+  ["M9", 409.140, 100.900], ["M9", 409.140, 106.900], ["M9", 409.140, 112.900],
+  ["M9", 29.140, 140.900], ["M9", 29.140, 146.900], ["M9", 29.140, 152.900],
+  ["M9", 69.140, 140.900], ["M9", 69.140, 146.900], ["M9", 69.140, 152.900],
+  ["M9", 109.140, 140.900], ["M9", 109.140, 146.900], ["M9", 109.140, 152.900],
+  ["M9", 149.140, 140.900], ["M9", 149.140, 146.900], ["M9", 149.140, 152.900],
+  ["M9", 189.140, 140.900], ["M9", 189.140, 146.900], ["M9", 189.140, 152.900],
+  ["M9", 229.140, 140.900], ["M9", 229.140, 146.900], ["M9", 229.140, 152.900],
+  ["M9", 269.140, 140.900], ["M9", 269.140, 146.900], ["M9", 269.140, 152.900],
+  ["M9", 309.140, 140.900], ["M9", 309.140, 146.900], ["M9", 309.140, 152.900],
+  ["M9", 349.140, 140.900], ["M9", 349.140, 146.900], ["M9", 349.140, 152.900],
+  ["M9", 389.140, 140.900], ["M9", 389.140, 146.900], ["M9", 389.140, 152.900],
+  ["M9", 429.140, 140.900], ["M9", 429.140, 146.900], ["M9", 429.140, 152.900],
+  ["M9", 9.140, 180.900], ["M9", 9.140, 186.900], ["M9", 9.140, 192.900],
+  ["M9", 49.140, 180.900], ["M9", 49.140, 186.900], ["M9", 49.140, 192.900],
+  ["M9", 89.140, 180.900], ["M9", 89.140, 186.900], ["M9", 89.140, 192.900],
+  ["M9", 129.140, 180.900], ["M9", 129.140, 186.900], ["M9", 129.140, 192.900],
+  ["M9", 169.140, 180.900], ["M9", 169.140, 186.900], ["M9", 169.140, 192.900],
+  ["M9", 209.140, 180.900], ["M9", 209.140, 186.900], ["M9", 209.140, 192.900],
+  ["M9", 249.140, 180.900], ["M9", 249.140, 186.900], ["M9", 249.140, 192.900],
+  ["M9", 289.140, 180.900], ["M9", 289.140, 186.900], ["M9", 289.140, 192.900],
+  ["M9", 329.140, 180.900], ["M9", 329.140, 186.900], ["M9", 329.140, 192.900],
+  ["M9", 369.140, 180.900], ["M9", 369.140, 186.900], ["M9", 369.140, 192.900],
+  ["M9", 409.140, 180.900], ["M9", 409.140, 186.900], ["M9", 409.140, 192.900],
+  ["M9", 29.140, 220.900], ["M9", 29.140, 226.900], ["M9", 29.140, 232.900],
+  ["M9", 69.140, 220.900], ["M9", 69.140, 226.900], ["M9", 69.140, 232.900],
+  ["M9", 109.140, 220.900], ["M9", 109.140, 226.900], ["M9", 109.140, 232.900],
+  ["M9", 149.140, 220.900], ["M9", 149.140, 226.900], ["M9", 149.140, 232.900],
+  ["M9", 189.140, 220.900], ["M9", 189.140, 226.900], ["M9", 189.140, 232.900],
+  ["M9", 229.140, 220.900], ["M9", 229.140, 226.900], ["M9", 229.140, 232.900],
+  ["M9", 269.140, 220.900], ["M9", 269.140, 226.900], ["M9", 269.140, 232.900],
+  ["M9", 309.140, 220.900], ["M9", 309.140, 226.900], ["M9", 309.140, 232.900],
+  ["M9", 349.140, 220.900], ["M9", 349.140, 226.900], ["M9", 349.140, 232.900],
+  ["M9", 389.140, 220.900], ["M9", 389.140, 226.900], ["M9", 389.140, 232.900],
+  ["M9", 429.140, 220.900], ["M9", 429.140, 226.900], ["M9", 429.140, 232.900],
 ]
 sources.VSS = [
-  ["M9", 25.540, 25.240], ["M9", 25.540, 31.240], ["M9", 25.540, 37.240],
-  ["M9", 65.540, 25.240], ["M9", 65.540, 31.240], ["M9", 65.540, 37.240],
-  ["M9", 105.540, 25.240], ["M9", 105.540, 31.240], ["M9", 105.540, 37.240],
-  ["M9", 145.540, 25.240], ["M9", 145.540, 31.240], ["M9", 145.540, 37.240],
-  ["M9", 185.540, 25.240], ["M9", 185.540, 31.240], ["M9", 185.540, 37.240],
-  ["M9", 225.540, 25.240], ["M9", 225.540, 31.240], ["M9", 225.540, 37.240],
-  ["M9", 265.540, 25.240], ["M9", 265.540, 31.240], ["M9", 265.540, 37.240],
-  ["M9", 305.540, 25.240], ["M9", 305.540, 31.240], ["M9", 305.540, 37.240],
-  ["M9", 345.540, 25.240], ["M9", 345.540, 31.240], ["M9", 345.540, 37.240],
-  ["M9", 385.540, 25.240], ["M9", 385.540, 31.240], ["M9", 385.540, 37.240],
-  ["M9", 425.540, 25.240], ["M9", 425.540, 31.240], ["M9", 425.540, 37.240],
-  ["M9", 5.540, 65.240], ["M9", 5.540, 71.240], ["M9", 5.540, 77.240],
-  ["M9", 45.540, 65.240], ["M9", 45.540, 71.240], ["M9", 45.540, 77.240],
-  ["M9", 85.540, 65.240], ["M9", 85.540, 71.240], ["M9", 85.540, 77.240],
-  ["M9", 125.540, 65.240], ["M9", 125.540, 71.240], ["M9", 125.540, 77.240],
-  ["M9", 165.540, 65.240], ["M9", 165.540, 71.240], ["M9", 165.540, 77.240],
-  ["M9", 205.540, 65.240], ["M9", 205.540, 71.240], ["M9", 205.540, 77.240],
-  ["M9", 245.540, 65.240], ["M9", 245.540, 71.240], ["M9", 245.540, 77.240],
-  ["M9", 285.540, 65.240], ["M9", 285.540, 71.240], ["M9", 285.540, 77.240],
-  ["M9", 325.540, 65.240], ["M9", 325.540, 71.240], ["M9", 325.540, 77.240],
-  ["M9", 365.540, 65.240], ["M9", 365.540, 71.240], ["M9", 365.540, 77.240],
-  ["M9", 405.540, 65.240], ["M9", 405.540, 71.240], ["M9", 405.540, 77.240],
-  ["M9", 25.540, 105.240], ["M9", 25.540, 111.240], ["M9", 25.540, 117.240],
-  ["M9", 65.540, 105.240], ["M9", 65.540, 111.240], ["M9", 65.540, 117.240],
-  ["M9", 105.540, 105.240], ["M9", 105.540, 111.240], ["M9", 105.540, 117.240],
-  ["M9", 145.540, 105.240], ["M9", 145.540, 111.240], ["M9", 145.540, 117.240],
-  ["M9", 185.540, 105.240], ["M9", 185.540, 111.240], ["M9", 185.540, 117.240],
-  ["M9", 225.540, 105.240], ["M9", 225.540, 111.240], ["M9", 225.540, 117.240],
-  ["M9", 265.540, 105.240], ["M9", 265.540, 111.240], ["M9", 265.540, 117.240],
-  ["M9", 305.540, 105.240], ["M9", 305.540, 111.240], ["M9", 305.540, 117.240],
-  ["M9", 345.540, 105.240], ["M9", 345.540, 111.240], ["M9", 345.540, 117.240],
-  ["M9", 385.540, 105.240], ["M9", 385.540, 111.240], ["M9", 385.540, 117.240],
-  ["M9", 425.540, 105.240], ["M9", 425.540, 111.240], ["M9", 425.540, 117.240],
-  ["M9", 5.540, 145.240], ["M9", 5.540, 151.240], ["M9", 5.540, 157.240],
-  ["M9", 45.540, 145.240], ["M9", 45.540, 151.240], ["M9", 45.540, 157.240],
-  ["M9", 85.540, 145.240], ["M9", 85.540, 151.240], ["M9", 85.540, 157.240],
-  ["M9", 125.540, 145.240], ["M9", 125.540, 151.240], ["M9", 125.540, 157.240],
-  ["M9", 165.540, 145.240], ["M9", 165.540, 151.240], ["M9", 165.540, 157.240],
-  ["M9", 205.540, 145.240], ["M9", 205.540, 151.240], ["M9", 205.540, 157.240],
-  ["M9", 245.540, 145.240], ["M9", 245.540, 151.240], ["M9", 245.540, 157.240],
-  ["M9", 285.540, 145.240], ["M9", 285.540, 151.240], ["M9", 285.540, 157.240],
-  ["M9", 325.540, 145.240], ["M9", 325.540, 151.240], ["M9", 325.540, 157.240],
-  ["M9", 365.540, 145.240], ["M9", 365.540, 151.240], ["M9", 365.540, 157.240],
-  ["M9", 405.540, 145.240], ["M9", 405.540, 151.240], ["M9", 405.540, 157.240],
-  ["M9", 25.540, 185.240], ["M9", 25.540, 191.240], ["M9", 25.540, 197.240],
-  ["M9", 65.540, 185.240], ["M9", 65.540, 191.240], ["M9", 65.540, 197.240],
-  ["M9", 105.540, 185.240], ["M9", 105.540, 191.240], ["M9", 105.540, 197.240],
-  ["M9", 145.540, 185.240], ["M9", 145.540, 191.240], ["M9", 145.540, 197.240],
-  ["M9", 185.540, 185.240], ["M9", 185.540, 191.240], ["M9", 185.540, 197.240],
-  ["M9", 225.540, 185.240], ["M9", 225.540, 191.240], ["M9", 225.540, 197.240],
-  ["M9", 265.540, 185.240], ["M9", 265.540, 191.240], ["M9", 265.540, 197.240],
-  ["M9", 305.540, 185.240], ["M9", 305.540, 191.240], ["M9", 305.540, 197.240],
-  ["M9", 345.540, 185.240], ["M9", 345.540, 191.240], ["M9", 345.540, 197.240],
-  ["M9", 385.540, 185.240], ["M9", 385.540, 191.240], ["M9", 385.540, 197.240],
-  ["M9", 425.540, 185.240], ["M9", 425.540, 191.240], ["M9", 425.540, 197.240],
+  ["M9", 25.540, 20.900], ["M9", 25.540, 26.900], ["M9", 25.540, 32.900],
+  ["M9", 65.540, 20.900], ["M9", 65.540, 26.900], ["M9", 65.540, 32.900],
+  ["M9", 105.540, 20.900], ["M9", 105.540, 26.900], ["M9", 105.540, 32.900],
+  ["M9", 145.540, 20.900], ["M9", 145.540, 26.900], ["M9", 145.540, 32.900],
+  ["M9", 185.540, 20.900], ["M9", 185.540, 26.900], ["M9", 185.540, 32.900],
+  ["M9", 225.540, 20.900], ["M9", 225.540, 26.900], ["M9", 225.540, 32.900],
+  ["M9", 265.540, 20.900], ["M9", 265.540, 26.900], ["M9", 265.540, 32.900],
+  ["M9", 305.540, 20.900], ["M9", 305.540, 26.900], ["M9", 305.540, 32.900],
+  ["M9", 345.540, 20.900], ["M9", 345.540, 26.900], ["M9", 345.540, 32.900],
+  ["M9", 385.540, 20.900], ["M9", 385.540, 26.900], ["M9", 385.540, 32.900],
+  ["M9", 425.540, 20.900], ["M9", 425.540, 26.900], ["M9", 425.540, 32.900],
+  ["M9", 5.540, 60.900], ["M9", 5.540, 66.900], ["M9", 5.540, 72.900],
+  ["M9", 45.540, 60.900], ["M9", 45.540, 66.900], ["M9", 45.540, 72.900],
+  ["M9", 85.540, 60.900], ["M9", 85.540, 66.900], ["M9", 85.540, 72.900],
+  ["M9", 125.540, 60.900], ["M9", 125.540, 66.900], ["M9", 125.540, 72.900],
+  ["M9", 165.540, 60.900], ["M9", 165.540, 66.900], ["M9", 165.540, 72.900],
+  ["M9", 205.540, 60.900], ["M9", 205.540, 66.900], ["M9", 205.540, 72.900],
+  ["M9", 245.540, 60.900], ["M9", 245.540, 66.900], ["M9", 245.540, 72.900],
+  ["M9", 285.540, 60.900], ["M9", 285.540, 66.900], ["M9", 285.540, 72.900],
+  ["M9", 325.540, 60.900], ["M9", 325.540, 66.900], ["M9", 325.540, 72.900],
+  ["M9", 365.540, 60.900], ["M9", 365.540, 66.900], ["M9", 365.540, 72.900],
+  ["M9", 405.540, 60.900], ["M9", 405.540, 66.900], ["M9", 405.540, 72.900],
+  ["M9", 25.540, 100.900], ["M9", 25.540, 106.900], ["M9", 25.540, 112.900],
+  ["M9", 65.540, 100.900], ["M9", 65.540, 106.900], ["M9", 65.540, 112.900],
+  ["M9", 105.540, 100.900], ["M9", 105.540, 106.900], ["M9", 105.540, 112.900],
+  ["M9", 145.540, 100.900], ["M9", 145.540, 106.900], ["M9", 145.540, 112.900],
+  ["M9", 185.540, 100.900], ["M9", 185.540, 106.900], ["M9", 185.540, 112.900],
+  ["M9", 225.540, 100.900], ["M9", 225.540, 106.900], ["M9", 225.540, 112.900],
+  ["M9", 265.540, 100.900], ["M9", 265.540, 106.900], ["M9", 265.540, 112.900],
+  ["M9", 305.540, 100.900], ["M9", 305.540, 106.900], ["M9", 305.540, 112.900],
+  ["M9", 345.540, 100.900], ["M9", 345.540, 106.900], ["M9", 345.540, 112.900],
+  ["M9", 385.540, 100.900], ["M9", 385.540, 106.900], ["M9", 385.540, 112.900],
+  ["M9", 425.540, 100.900], ["M9", 425.540, 106.900], ["M9", 425.540, 112.900],
+  ["M9", 5.540, 140.900], ["M9", 5.540, 146.900], ["M9", 5.540, 152.900],
+  ["M9", 45.540, 140.900], ["M9", 45.540, 146.900], ["M9", 45.540, 152.900],
+  ["M9", 85.540, 140.900], ["M9", 85.540, 146.900], ["M9", 85.540, 152.900],
+  ["M9", 125.540, 140.900], ["M9", 125.540, 146.900], ["M9", 125.540, 152.900],
+  ["M9", 165.540, 140.900], ["M9", 165.540, 146.900], ["M9", 165.540, 152.900],
+  ["M9", 205.540, 140.900], ["M9", 205.540, 146.900], ["M9", 205.540, 152.900],
+  ["M9", 245.540, 140.900], ["M9", 245.540, 146.900], ["M9", 245.540, 152.900],
+  ["M9", 285.540, 140.900], ["M9", 285.540, 146.900], ["M9", 285.540, 152.900],
+  ["M9", 325.540, 140.900], ["M9", 325.540, 146.900], ["M9", 325.540, 152.900],
+  ["M9", 365.540, 140.900], ["M9", 365.540, 146.900], ["M9", 365.540, 152.900],
+  ["M9", 405.540, 140.900], ["M9", 405.540, 146.900], ["M9", 405.540, 152.900],
+  ["M9", 25.540, 180.900], ["M9", 25.540, 186.900], ["M9", 25.540, 192.900],
+  ["M9", 65.540, 180.900], ["M9", 65.540, 186.900], ["M9", 65.540, 192.900],
+  ["M9", 105.540, 180.900], ["M9", 105.540, 186.900], ["M9", 105.540, 192.900],
+  ["M9", 145.540, 180.900], ["M9", 145.540, 186.900], ["M9", 145.540, 192.900],
+  ["M9", 185.540, 180.900], ["M9", 185.540, 186.900], ["M9", 185.540, 192.900],
+  ["M9", 225.540, 180.900], ["M9", 225.540, 186.900], ["M9", 225.540, 192.900],
+  ["M9", 265.540, 180.900], ["M9", 265.540, 186.900], ["M9", 265.540, 192.900],
+  ["M9", 305.540, 180.900], ["M9", 305.540, 186.900], ["M9", 305.540, 192.900],
+  ["M9", 345.540, 180.900], ["M9", 345.540, 186.900], ["M9", 345.540, 192.900],
+  ["M9", 385.540, 180.900], ["M9", 385.540, 186.900], ["M9", 385.540, 192.900],
+  ["M9", 425.540, 180.900], ["M9", 425.540, 186.900], ["M9", 425.540, 192.900],
+  ["M9", 5.540, 220.900], ["M9", 5.540, 226.900], ["M9", 5.540, 232.900],
+  ["M9", 45.540, 220.900], ["M9", 45.540, 226.900], ["M9", 45.540, 232.900],
+  ["M9", 85.540, 220.900], ["M9", 85.540, 226.900], ["M9", 85.540, 232.900],
+  ["M9", 125.540, 220.900], ["M9", 125.540, 226.900], ["M9", 125.540, 232.900],
+  ["M9", 165.540, 220.900], ["M9", 165.540, 226.900], ["M9", 165.540, 232.900],
+  ["M9", 205.540, 220.900], ["M9", 205.540, 226.900], ["M9", 205.540, 232.900],
+  ["M9", 245.540, 220.900], ["M9", 245.540, 226.900], ["M9", 245.540, 232.900],
+  ["M9", 285.540, 220.900], ["M9", 285.540, 226.900], ["M9", 285.540, 232.900],
+  ["M9", 325.540, 220.900], ["M9", 325.540, 226.900], ["M9", 325.540, 232.900],
+  ["M9", 365.540, 220.900], ["M9", 365.540, 226.900], ["M9", 365.540, 232.900],
+  ["M9", 405.540, 220.900], ["M9", 405.540, 226.900], ["M9", 405.540, 232.900],
 ]

@@ -17,9 +17,13 @@ write_summary placed
 repair_clock_inverters
 source $flow_dir/$level/pre_tree.tcl
 # The top's tree spans the die from a pin on its west edge, so it is built of SLVT buffers. No
-# non-default rule, because timing repair on such trees stopped with ODB-0445.
+# non-default rule, because timing repair on such trees stopped with ODB-0445. The tree builder
+# is kept from moving its H-tree nodes off the SRAMs itself: it moved them to the row's ends, up
+# to 119 um from their leaf buffers, and the top's registers took clk_core from 523 to 633 ps
+# (r18). Left where they fall, the nodes are legalized beside the SRAMs, and the registers span
+# 540 to 604 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

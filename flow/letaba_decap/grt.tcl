@@ -18,17 +18,20 @@ write_summary routed
 # the partition's margins (flow/grt.tcl)
 set setup_margin 30
 set hold_margin 10
+# The signal route converged only after 20 congestion iterations on the timing-driven placement
+# (r18), and the incremental routes after repair then ended with some overflow (GRT-0116). The
+# overflow is left to the detailed router, whose stage fails on any violation it leaves.
 legalizer_padding
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 check_legality
 estimate_parasitics -global_routing
 write_summary grt

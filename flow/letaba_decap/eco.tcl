@@ -1,0 +1,119 @@
+# Fast-corner hold and slew on the top's routed layout, as in flow/eco.tcl, except for the route.
+# The shared stage routes every net again from scratch, which would throw away the top's clock
+# routes of grt_clock and let the router push the clock nets into the north strip again (DR-23).
+# Here only the nets that the repair touches lose their wires. The incremental global route is
+# begun before the first edit, since begun after it the new nets got no guides (r13).
+source [file dirname [info script]]/../lib.tcl
+source $flow_dir/corners.tcl
+set corners {fast}
+
+load_corners eco_setup
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_propagated_clock [all_clocks]
+source $flow_dir/parasitics.tcl
+read_layout_parasitics eco_setup
+write_summary eco_unrepaired
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+set pins_before {}
+foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
+
+routing_layers
+if {![grt::have_routes]} { flow_fail "no global route in eco_setup.odb" }
+global_route -start_incremental
+
+# slew within 30 ps of the kit's limit at FF
+set slew_limit 290
+set_max_transition $slew_limit [current_design]
+set text [capture { report_check_types -max_slew -violators }]
+set_max_transition 320 [current_design]
+set split_nets {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] && [lsearch -exact $split_nets [get_full_name $net]] < 0} { lappend split_nets [get_full_name $net] }
+}
+if {[llength $split_nets] > 20} { flow_fail "[llength $split_nets] nets near the slew limit: too many to split by hand" }
+foreach name $split_nets {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { puts "eco: $name has no single driver, not split"; continue }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  if {[llength $loads] < 2} { puts "eco: $name has [llength $loads] load, not split"; continue }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] / 1000.0}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] / 1000.0}]
+  set index [lsearch -exact $split_nets $name]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [lmap load $far { lindex $load 3 }] \
+    -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  puts "eco: $name split, [llength $far] of [llength $loads] loads behind a buffer at $x $y"
+}
+
+repair_timing -hold -hold_margin 0 -verbose
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend added $inst }
+}
+puts "eco: [llength $added] cells added"
+
+if {[llength $added]} {
+  dict for {name status} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name status} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+  check_legality
+
+  # new nets and nets that lost or gained a pin
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets routed again"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+  file delete -force $build_dir/reports/eco_drc.rpt
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $build_dir/reports/eco_drc.rpt]} {
+    set in [open $build_dir/reports/eco_drc.rpt]
+    foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
+    close $in
+  }
+  puts "eco: $markers violations after detailed routing"
+  if {$markers} { flow_fail "$markers routing violations after the ECO" }
+} else {
+  global_route -end_incremental
+}
+
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+puts "eco: [llength $open_nets] signal nets without wires"
+if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+save_stage eco
+flow_finish

@@ -23,8 +23,9 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top clock tree and hold repair | on estimated wires clk_core 602.4 ps insertion at the top's registers (mean 515.1 ps), partition pins at 249.0 ps on their own trunk, clk_h mean 559.5 ps; setup +20.9 ps and hold +9.6 ps at SS, FF hold -4.2 ps after repair | r15 (stages of cbb86d3 on r14's placement) |
 | top on global-route parasitics | r14: clk_core insertion 1,078 ps, the clock nets pushed into the north strip by the router (DR-23). r15, clock nets routed first: 621.3 ps (mean 519.1 ps), no overflow after 13 iterations; setup -18.7 ps after setup repair and -80.1 ps after hold repair, hold +9.2 ps (SS) and +3.8 ps (FF) | r14; r15 (stages of cbb86d3 on r14's placement) |
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r14 |
-| top on the floorplan of DR-24 | placed timing-driven (+0.2 ps); after the tree setup +20.1 ps and hold +9.8 ps at SS, FF hold -0.1 ps after repair, clk_core insertion 589.7 ps on estimated wires and 620.8 ps on the clock nets' own global route; the signal-net route and later stages were running at this commit | r17, 40b7844 |
-| top detailed route, GDS, sign-off, flat checks | not reached: the detailed router found no access point on the partition pins (DR-24), fixed in the outline of cbb86d3 | r15 |
+| top on the floorplan of DR-24 | placed timing-driven (+0.2 ps); after the tree setup +20.1 ps and hold +9.8 ps at SS, FF hold -0.1 ps after repair, clk_core insertion 589.7 ps on estimated wires and 620.8 ps on the clock nets' own global route; its global route and repair are in the next row | r17, 40b7844 |
+| top global route and detailed route on r17's placement | signal nets routed with no overflow after 20 congestion iterations; setup -147.6 ps at SS after repair, FF hold -1.4 ps after repair with 15,307 hold buffers in the layout; the detailed router left 104,165, 72,047 and 71,196 violations in its first three iterations (M2 and M4) and was stopped. Cause: the top tree's skew (registers at 523 to 633 ps), which the tree builder's obstruction-aware mode made; r19 builds the tree without it | r18 |
+| top detailed route, GDS, sign-off, flat checks | not reached | r18 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
@@ -71,13 +72,13 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top has no detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. Its clock trees now hold on the global route (r15, DR-23), and the pin access that stopped its detailed router is fixed in the floorplan (DR-24, a pin-access trial passes). On the new floorplan (9aa1c97) the top's routability-driven placement reached the placer's limit of Nesterov iterations without converging (GPL-1010, overflow 0.46, after 22 rounds of cell inflation, +54% to +82%), at 8 threads in the build and at 6 in a trial, where r14's floorplan converged after 14 rounds (+32%). The top therefore places timing-driven only (converged in 284 iterations in a trial), and whether its global route still converges without the spreading is not yet known; bounding the inflation is the other way back.
-* On the top's global route after hold repair setup reads -80.1 ps at SS (r15).
+* The top has no detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17), and its global route converges with no overflow (r18). A routability-driven placement with the congestion target raised to 1.25 routed worse (r18). The detailed router did not converge on r18's layout, whose 15,307 hold buffers crowd M2 and M4; they follow from the top tree's skew, and r19 is the rebuild with the tree's H-tree nodes left over the SRAMs.
+* On the top's global route after repair setup reads -147.6 ps at SS (r18), on the table reads into `u_reg_ring.read_buffer` and on clk_core paths that lose up to 92 ps to the top tree's skew.
 * The clk_core to clk_h crossings of the top (-126.5 and -176.6 ps on the global route) and its clk_core insertion (621.3 ps) miss their targets (60 ps, 595 ps). The partition's crossings now meet the target (r16).
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
 * About 273,000 placed cells against about 120,000.
 * The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
-* The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
+* The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
 
 ## Layout of the repository
 
