@@ -14,7 +14,7 @@ define after_place
 $(2)/cts.sha: $(2)/place.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),cts) flow/divided_clock.tcl $(3) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/hold.sha: $(2)/cts.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),hold) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/grt.sha: $(2)/$(6).odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),grt) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/grt_hold.sha: $(2)/grt.odb FORCE

@@ -91,7 +91,7 @@ Trials on r17's placement, tree stage only (3 threads each), top registers on cl
      - 540 to 604
      - 565.5
 
-r19 builds the top's tree with ``-no_obstruction_aware``.
+r19 built the top's tree with ``-no_obstruction_aware`` and was stopped in the signal-net global route for r20, which also levels the tree for both corners and lets hold repair use the kit's hold buffers (runs/r20_top_hold_buffers.rst).
 
 A routability-driven placement with the congestion target raised to 1.25 (four inflation rounds instead of the 22 that did not converge in r17) was tried to the global route: the signal nets needed 21 congestion iterations, the wire grew to 1,741 mm and setup read -964.1 ps before repair, so spreading was not pursued.
 

@@ -170,7 +170,18 @@ foreach iterm $::partition_clock_pins {
   set partition_arrival [expr {max($partition_arrival, [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise])}]
 }
 estimate_parasitics -placement
-set gap [expr {[clock_mean clk_core] - $partition_arrival - $view_insertion}]
+# The partition's own tree is quicker at FF against SS (0.62) than the top's (0.73, r19), so with the
+# two level at SS the top's registers came about 30 ps after the partitions' at FF. The top is
+# set early at SS by the amount that splits the difference between the corners.
+set in [open [macro_view letaba_port lib fast]]
+set text [read $in]
+close $in
+if {![regexp {pin\("clk_core"\) \{[^\}]*?min_clock_tree_path\s*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> fast_insertion]} {
+  error "no clock tree path on clk_core in the partition's fast view"
+}
+set top_ratio 0.73
+set corner_offset [expr {max(0.0, ($top_ratio * $view_insertion - $fast_insertion) / (1.0 + $top_ratio))}]
+set gap [expr {[clock_mean clk_core] - $partition_arrival - $view_insertion + $corner_offset}]
 puts [format "clock: top registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" [clock_mean clk_core] $partition_arrival $view_insertion]
 set delays [expr {int(round(abs($gap) / 17.0))}]
 for {set i 0} {$i < $delays} {incr i} {
@@ -368,3 +379,4 @@ while {[clock_mean clk_core] - [clock_mean clk_h] > 8.0} {
 }
 puts [format "clock: %d delay buffers at the clk_h root, clk_core mean %.1f ps, clk_h mean %.1f ps" \
   [expr {min($stages, 12)}] [clock_mean clk_core] [clock_mean clk_h]]
+

@@ -42,10 +42,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_summary constrained
 
-# slow-corner repair, with margin for global-route parasitics
+# slow-corner repair, with margin for global-route parasitics; hold may use the kit's hold
+# buffers (flow/letaba_decap/hold.tcl)
 set setup_margin 20
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_legality

@@ -1,0 +1,39 @@
+r20: the top's hold buffers (in progress)
+=========================================
+
+Level ``letaba_decap``, r17's placement, 8 threads, ``make route-top`` from the tree. Two changes against r19, both judged on the tree and the fast-corner hold stage of r17's placement before the run.
+
+r19, the tree without the obstruction-aware H-tree, still took 3,376 hold buffers in the tree stage's slow-corner repair and 7,016 in the fast-corner stage. Two causes showed in the fast-corner paths:
+
+* The partition's own tree is quicker at FF against SS (its views give 269.2 and 166.8 ps, a ratio of 0.62) than the top's tree (391.9 against 539.0 ps, 0.73). With the two levelled at SS, a partition output path launched at 393.1 ps and was captured by a top register at 429.5 ps at FF, so every such path needed hold buffers.
+* The hold repair used only plain buffers (BUFx2, about 12 to 18 ps each), because the kit's hold buffers fall under the ``*xp*`` exclusion. A ``pt_in`` bit took six of them.
+
+The tree is now levelled with the top's registers early at SS by (0.73 x 269.2 - 166.8) / 1.73 = 17.2 ps, which splits the corner difference (six delay buffers in the trunk: top registers 502.1 ps, partition registers 524.4 ps), and the top's hold repairs before global routing may use HB1xp67 to HB4xp67. The shared global-route hold stages still use plain buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on r17's placement (4 threads)
+     - Tree repair (SS)
+     - FF hold stage
+     - clk_core insertion (ps)
+     - clk_core to clk_h crossing (ps)
+   * - r19's tree
+     - 3,376
+     - 7,016
+     - 565.5
+     - -72.5
+   * - r19's tree, hold buffers freed in the FF stage only
+     - 3,376
+     - 3,092
+     - 565.5
+     - -72.5
+   * - both changes (r20)
+     - 1,985
+     - 2,211
+     - 549.5
+     - -55.6
+
+The FF stage left -3.5 ps of hold (TNS -159 ps) to the global-route hold stage.
+
+A third change was tried and dropped: hanging the leaf buffers of the port registers (``pt_in`` and ``pt_out``) on earlier tree buffers, to keep them within 25 ps of the mean (DR-10). The nearest early buffers were far from the west edge, and the unbuffered wire put the worst port register 221.8 ps off the mean and clk_core insertion at 708.9 ps. The port registers stay as the tree places them, about 50 ps after the mean at SS.
