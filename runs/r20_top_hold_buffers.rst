@@ -8,7 +8,7 @@ r19, the tree without the obstruction-aware H-tree, still took 3,376 hold buffer
 * The partition's own tree is quicker at FF against SS (its views give 269.2 and 166.8 ps, a ratio of 0.62) than the top's tree (391.9 against 539.0 ps, 0.73). With the two levelled at SS, a partition output path launched at 393.1 ps and was captured by a top register at 429.5 ps at FF, so every such path needed hold buffers.
 * The hold repair used only plain buffers (BUFx2, about 12 to 18 ps each), because the kit's hold buffers fall under the ``*xp*`` exclusion. A ``pt_in`` bit took six of them.
 
-The tree is now levelled with the top's registers early at SS by (0.73 x 269.2 - 166.8) / 1.73 = 17.2 ps, which splits the corner difference (six delay buffers in the trunk: top registers 502.1 ps, partition registers 524.4 ps), and the top's hold repairs before global routing may use HB1xp67 to HB4xp67. The shared global-route hold stages still use plain buffers.
+The tree is now levelled with the top's registers early at SS by (0.73 x 269.2 - 166.8) / 1.73 = 17.2 ps, which splits the corner difference (six delay buffers at the root of the top's tree: top registers 502.1 ps, partition registers 524.4 ps), and the top's hold repairs before global routing may use HB1xp67 to HB4xp67. The shared global-route hold stages still use plain buffers.
 
 .. list-table::
    :header-rows: 1

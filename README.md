@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table). The top `letaba_decap` now routes globally with its clock trees intact: its clock nets are routed before its signal nets, and the partition clock pins hang on a trunk of their own (run r15, DR-23). Its detailed router then found no access point on the partition pins, because the partition's width put their M5 pins off the top's tracks (DR-24), and the SRAMs' M4 pins were off them as well, so the outline now puts the partitions on a 0.432 um grid and the SRAM row on a 2.16 um grid (partition 111.024 x 111.240 um, die 445.824 x 253.800 um). The partition, built again on that outline, signs off (run r16). The top's rebuild on it has begun: its routability-driven placement did not converge on the new floorplan, so the top now places timing-driven only (see Open items), and it has no detailed route, GDS or sign-off run yet. RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. r20 was in its global route when this was written (see the table). RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
@@ -25,6 +25,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r14 |
 | top on the floorplan of DR-24 | placed timing-driven (+0.2 ps); after the tree setup +20.1 ps and hold +9.8 ps at SS, FF hold -0.1 ps after repair, clk_core insertion 589.7 ps on estimated wires and 620.8 ps on the clock nets' own global route; its global route and repair are in the next row | r17, 40b7844 |
 | top global route and detailed route on r17's placement | signal nets routed with no overflow after 20 congestion iterations; setup -147.6 ps at SS after repair, FF hold -1.4 ps after repair with 15,307 hold buffers in the layout; the detailed router left 104,165, 72,047 and 71,196 violations in its first three iterations (M2 and M4) and was stopped. Cause: the top tree's skew (registers at 523 to 633 ps), which the tree builder's obstruction-aware mode made; r19 builds the tree without it | r18 |
+| top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route | r19, r20, f7fc3de |
 | top detailed route, GDS, sign-off, flat checks | not reached | r18 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
@@ -48,9 +49,9 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
 | skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat figure not measured | r16, r15 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 621.3 ps clk_core at its registers and 614.5 ps clk_h on the global route (r15) | r16, r15 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top -126.5 and -176.6 ps on the global route (miss) | r16, r15 |
-| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured | r12 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 571.7 ps clk_core and 625.1 ps clk_h on the clock nets' own global route (r20) | r16, r20 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -48.4 ps on the clock nets' own global route, clk_h to clk_core -171.7 ps on four register pairs (miss) | r16, r20 |
+| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured. Top: the `pt_in` registers about 50 ps after the mean at SS on the tree and 85 ps after the input delay's reference at FF (r19), a miss | r12, r19 |
 | SLVT share | 25% of cells | partition 0.6%, top 3.2% after the tree (SLVT clock buffers) | r09, r10 |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 |
 | top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
@@ -74,7 +75,9 @@ Other open items, each also in signoff/pending where sign-off can name it:
 
 * The top has no detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17), and its global route converges with no overflow (r18). A routability-driven placement with the congestion target raised to 1.25 routed worse (r18). The detailed router did not converge on r18's layout, whose 15,307 hold buffers crowd M2 and M4; they follow from the top tree's skew, and r19 is the rebuild with the tree's H-tree nodes left over the SRAMs.
 * On the top's global route after repair setup reads -147.6 ps at SS (r18), on the table reads into `u_reg_ring.read_buffer` and on clk_core paths that lose up to 92 ps to the top tree's skew.
-* The clk_core to clk_h crossings of the top (-126.5 and -176.6 ps on the global route) and its clk_core insertion (621.3 ps) miss their targets (60 ps, 595 ps). The partition's crossings now meet the target (r16).
+* The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
+* The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
+* The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
 * About 273,000 placed cells against about 120,000.
 * The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
