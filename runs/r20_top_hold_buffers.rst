@@ -1,5 +1,5 @@
-r20: the top's hold buffers (in progress)
-=========================================
+r20: the top's hold buffers
+==========================
 
 Level ``letaba_decap``, r17's placement, 8 threads, ``make route-top`` from the tree. Two changes against r19, both judged on the tree and the fast-corner hold stage of r17's placement before the run.
 
@@ -37,3 +37,35 @@ The tree is now levelled with the top's registers early at SS by (0.73 x 269.2 -
 The FF stage left -3.5 ps of hold (TNS -159 ps) to the global-route hold stage.
 
 A third change was tried and dropped: hanging the leaf buffers of the port registers (``pt_in`` and ``pt_out``) on earlier tree buffers, to keep them within 25 ps of the mean (DR-10). The nearest early buffers were far from the west edge, and the unbuffered wire put the worst port register 221.8 ps off the mean and clk_core insertion at 708.9 ps. The port registers stay as the tree places them, about 50 ps after the mean at SS.
+
+Run
+---
+
+The run repeated the trial's tree and hold stages exactly (1,985 and 2,211 hold buffers, at 8 threads against 4). Its global route and repair, against r18 on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r18
+     - r20
+   * - clock nets alone: clk_core insertion / mean (ps)
+     - 620.8 / 551.5
+     - 571.7 / 533.0
+   * - clock nets alone: crossings core to h, h to core (ps)
+     - -97.0, -167.4
+     - -48.4, -171.7
+   * - signal nets: congestion iterations, wire (mm)
+     - 20, 1,666
+     - 21, 1,620
+   * - setup at SS after repair on the global route (ps)
+     - -147.6
+     - -188.5
+   * - FF hold after the global-route hold stage (ps)
+     - -1.4
+     - +3.7
+   * - hold buffers, tree to shift stage
+     - about 15,300
+     - 5,893
+
+Setup repair again stalled on the table reads into ``u_reg_ring.read_buffer`` (-172.7 ps on ``read_buffer[39]`` at the end of repair), which the tree does not touch: those paths cross the die from the lookup, key and replay tables under a one-period limit. The clk_h to clk_core figure comes from four registers ``pin_out_ready[*]``, clocked at about 491 ps by clk_core, which take data from ``u_merger`` lane registers on clk_h at about 624 ps. Detailed routing began at 22:23; its first iterations are in the run table.

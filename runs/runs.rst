@@ -216,3 +216,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - none after 20 iterations
      - 104,165, 72,047, 71,196 (router, iterations 0 to 2)
      - 445.8 x 253.8 die
+   * - r19
+     - letaba_decap
+     - e893887, r17's placement
+     - tree without the obstruction-aware H-tree, FF hold repair, signal-net global route (stopped for r20)
+     - +20.1 after the tree
+     -
+     - 3,376 and 7,016 hold buffers in the tree and FF stages
+     -
+     -
+     - 445.8 x 253.8 die
+   * - r20
+     - letaba_decap
+     - f7fc3de, r17's placement
+     - tree levelled for both corners, hold repair with the kit's hold buffers, global route with repair, detailed route (running)
+     - -188.5 after repair on the global route
+     -
+     - +3.7 (FF) after repair, 5,893 hold buffers
+     - none after 21 iterations
+     - see runs/r20_top_hold_buffers.rst
+     - 445.8 x 253.8 die

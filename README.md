@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. r20 was in its global route when this was written (see the table). RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. On r20's global route setup misses by 188.5 ps at SS on the table reads into `u_reg_ring`, FF hold meets after repair, and 5,893 hold buffers remain in the layout (about 15,300 in r18); its detailed route had not ended when this was written (see the table and runs/r20_top_hold_buffers.rst). RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
@@ -25,7 +25,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top scan shift simulation | 40 of 40 chains on the netlist after hold repair | r14 |
 | top on the floorplan of DR-24 | placed timing-driven (+0.2 ps); after the tree setup +20.1 ps and hold +9.8 ps at SS, FF hold -0.1 ps after repair, clk_core insertion 589.7 ps on estimated wires and 620.8 ps on the clock nets' own global route; its global route and repair are in the next row | r17, 40b7844 |
 | top global route and detailed route on r17's placement | signal nets routed with no overflow after 20 congestion iterations; setup -147.6 ps at SS after repair, FF hold -1.4 ps after repair with 15,307 hold buffers in the layout; the detailed router left 104,165, 72,047 and 71,196 violations in its first three iterations (M2 and M4) and was stopped. Cause: the top tree's skew (registers at 523 to 633 ps), which the tree builder's obstruction-aware mode made; r19 builds the tree without it | r18 |
-| top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route | r19, r20, f7fc3de |
+| top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route. Global route: no overflow after 21 iterations, setup -188.5 ps at SS after repair, FF hold +3.7 ps after repair, 5,893 hold buffers in all | r19, r20, f7fc3de |
 | top detailed route, GDS, sign-off, flat checks | not reached | r18 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
@@ -43,7 +43,7 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | +0.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r16 |
-| clk_core period, top | 888.888 ps | +19.3 ps after the tree on estimated wires, -719.1 ps on global-route parasitics | r14 |
+| clk_core period, top | 888.888 ps | +20.2 ps after the tree on estimated wires, -188.5 ps after repair on global-route parasitics | r20 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
@@ -74,7 +74,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 Other open items, each also in signoff/pending where sign-off can name it:
 
 * The top has no detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17), and its global route converges with no overflow (r18). A routability-driven placement with the congestion target raised to 1.25 routed worse (r18). The detailed router did not converge on r18's layout, whose 15,307 hold buffers crowd M2 and M4; they follow from the top tree's skew, and r19 is the rebuild with the tree's H-tree nodes left over the SRAMs.
-* On the top's global route after repair setup reads -147.6 ps at SS (r18), on the table reads into `u_reg_ring.read_buffer` and on clk_core paths that lose up to 92 ps to the top tree's skew.
+* On the top's global route after repair setup reads -188.5 ps at SS (r20; -147.6 ps in r18). Repair stalls on the table reads into `u_reg_ring.read_buffer`, which cross the die from the lookup, key and replay tables under a one-period limit; the tree does not touch them. A register stage on that path, or a multicycle with its proof, needs an RTL change, for which this report is the reason.
 * The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
 * The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
