@@ -81,7 +81,7 @@ Other open items, each also in signoff/pending where sign-off can name it:
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
 * About 273,000 placed cells against about 120,000.
 * The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
-* The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
+* The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the top's fast-corner hold stage (flow/letaba_decap/hold.tcl, which frees the kit's hold buffers) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
 
 ## Layout of the repository
 
