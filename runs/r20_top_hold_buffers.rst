@@ -68,4 +68,9 @@ The run repeated the trial's tree and hold stages exactly (1,985 and 2,211 hold 
      - about 15,300
      - 5,893
 
-Setup repair again stalled on the table reads into ``u_reg_ring.read_buffer`` (-172.7 ps on ``read_buffer[39]`` at the end of repair), which the tree does not touch: those paths cross the die from the lookup, key and replay tables under a one-period limit. The clk_h to clk_core figure comes from four registers ``pin_out_ready[*]``, clocked at about 491 ps by clk_core, which take data from ``u_merger`` lane registers on clk_h at about 624 ps. Detailed routing began at 22:23; its first iterations are in the run table.
+Setup repair again stalled on the table reads into ``u_reg_ring.read_buffer`` (-172.7 ps on ``read_buffer[39]`` at the end of repair), which the tree does not touch: those paths cross the die from the lookup, key and replay tables under a one-period limit. The clk_h to clk_core figure comes from four registers ``pin_out_ready[*]``, clocked at about 491 ps by clk_core, which take data from ``u_merger`` lane registers on clk_h at about 624 ps. The detailed router's first iteration left 78,665 violations (r18: 104,165), again mostly shorts and end-of-line keep-outs on M2 and M4::
+
+   Short          M2 11111   M3 4603   M4 6855
+   eolKeepOut     M2 12561   M3 4854   M4 6669
+
+The run was still routing when this record was written; whether it converges is not known. The partition's first iteration, for comparison, left 22,104.
