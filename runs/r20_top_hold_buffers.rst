@@ -73,4 +73,4 @@ Setup repair again stalled on the table reads into ``u_reg_ring.read_buffer`` (-
    Short          M2 11111   M3 4603   M4 6855
    eolKeepOut     M2 12561   M3 4854   M4 6669
 
-The run was still routing when this record was written; whether it converges is not known. The partition's first iteration, for comparison, left 22,104.
+The second iteration left 40,335 (r18: 72,047), so the count now halves where r18's fell by a third. The run was still routing when this record was written; whether it reaches zero is not known. The partition's first iteration, for comparison, left 22,104.

@@ -234,5 +234,5 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - +3.7 (FF) after repair, 5,893 hold buffers
      - none after 21 iterations
-     - 78,665 (router, iteration 0; r18: 104,165)
+     - 78,665 and 40,335 (router, iterations 0 and 1; r18: 104,165 and 72,047)
      - 445.8 x 253.8 die

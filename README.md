@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. On r20's global route setup misses by 188.5 ps at SS on the table reads into `u_reg_ring`, FF hold meets after repair, and 5,893 hold buffers remain in the layout (about 15,300 in r18); its detailed router's first iteration left 78,665 violations on M2 and M4 (r18: 104,165), and it had not ended when this was written (runs/r20_top_hold_buffers.rst). RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. On r20's global route setup misses by 188.5 ps at SS on the table reads into `u_reg_ring`, FF hold meets after repair, and 5,893 hold buffers remain in the layout (about 15,300 in r18); its detailed router's first two iterations left 78,665 and 40,335 violations on M2 and M4 (r18: 104,165 and 72,047), and it had not ended when this was written (runs/r20_top_hold_buffers.rst). RTL freeze is declared below.
 
 | item | state | run, commit |
 |---|---|---|
