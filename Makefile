@@ -1,4 +1,6 @@
 THREADS := 8
+# The detailed router runs on its own with more threads; pinned, so that a rerun repeats.
+ROUTE_THREADS := 12
 KIT := /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PORT := build/letaba_port
@@ -8,7 +10,8 @@ KIT_LIB := build/flow/lib
 export KIT_LIB_DIR := $(KIT_LIB)
 export RTL_FILES
 
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_BIN := openroad -no_init -no_splash -exit
+OPENROAD := $(OPENROAD_BIN) -threads $(THREADS)
 COMMON := flow/lib.tcl
 
 .PHONY: all synth-port place-port views-port synth-top place-top ci-place check-floorplan outline power-sources images model unit early handoff signoff checks scan-shift final-images FORCE
@@ -26,7 +29,7 @@ endef
 
 define run_openroad
 @echo "$(1): $(2)"
-@LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2>&1 || \
+@LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD_BIN) -threads $(if $(filter route,$(3)),$(ROUTE_THREADS),$(THREADS)) $(2) > build/$(1)/$(3).log 2>&1 || \
   { tail -30 build/$(1)/$(3).log; rm -f build/$(1)/$(3).odb; exit 1; }
 @grep -h "^FLOW-\|^scan: chain\|^scan: [0-9]" build/$(1)/$(3).log || true
 endef
