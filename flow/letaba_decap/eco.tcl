@@ -93,16 +93,28 @@ if {[llength $added]} {
   puts "eco: $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
+  # A route that the router left with violations (reports/route_violations.txt) gets one router
+  # pass for the nets that the repair touched: its search-and-repair iterations would work again
+  # on every violation of the route. A clean route gets the router's iterations, as the route
+  # stage does.
+  set in [open $build_dir/reports/route_violations.txt]
+  set route_violations [string trim [read $in]]
+  close $in
+  if {![string is integer -strict $route_violations]} { error "route_violations.txt: no count" }
+  set end_iter [expr {$route_violations ? 1 : 12}]
   file delete -force $build_dir/reports/eco_drc.rpt
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1
   set markers 0
   if {[file exists $build_dir/reports/eco_drc.rpt]} {
     set in [open $build_dir/reports/eco_drc.rpt]
     foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
     close $in
   }
-  puts "eco: $markers violations after detailed routing"
-  if {$markers} { flow_fail "$markers routing violations after the ECO" }
+  puts "eco: $markers violations after detailed routing ($route_violations after the route stage)"
+  set out [open $build_dir/reports/eco_violations.txt w]
+  puts $out $markers
+  close $out
+  if {$markers} { puts "FLOW-MISS: $markers routing violations after the ECO" }
 } else {
   global_route -end_incremental
 }
