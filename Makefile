@@ -145,6 +145,15 @@ runs/%_congestion.png: build/%/reports/congestion.rpt build/%/hold.odb scripts/c
 	  >> build/$*/congestion_image.log 2>&1 || { tail -5 build/$*/congestion_image.log; exit 1; }
 	@tail -1 build/$*/congestion_image.log
 
+# the detailed router's violation markers over the routed layout's cells
+runs/%_route_drc.png: build/%/reports/route_drc.rpt build/%/route.odb scripts/congestion_image.py scripts/layout_lef.tcl
+	@mkdir -p runs
+	@echo 'read_db build/$*/route.odb; write_def build/$*/route_cells.def' | $(OPENROAD) > build/$*/route_drc_image.log 2>&1
+	@$${PYTHON_EXE:-python3} scripts/congestion_image.py build/$*/route_cells.def $< $@ \
+	  $$(LEVEL=$* BUILD_DIR=build/$* $(OPENROAD) scripts/layout_lef.tcl | sed -n 's/^lef: //p') \
+	  >> build/$*/route_drc_image.log 2>&1 || { tail -5 build/$*/route_drc_image.log; exit 1; }
+	@tail -1 build/$*/route_drc_image.log
+
 runs/%_place.png: build/%/place.odb scripts/layout_def.tcl scripts/layout_image.py
 	@mkdir -p runs
 	@LEVEL=$* BUILD_DIR=build/$* $(OPENROAD) scripts/layout_def.tcl > build/$*/image.log 2>&1 || { tail -5 build/$*/image.log; exit 1; }

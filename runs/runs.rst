@@ -229,10 +229,20 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r20
      - letaba_decap
      - f7fc3de, r17's placement
-     - tree levelled for both corners, hold repair with the kit's hold buffers, global route with repair, detailed route (running)
+     - tree levelled for both corners, hold repair with the kit's hold buffers, global route with repair, detailed route (stopped by the session's end; continued as r21)
      - -188.5 after repair on the global route
      -
      - +3.7 (FF) after repair, 5,893 hold buffers
      - none after 21 iterations
      - 78,665 and 40,335 (router, iterations 0 and 1; r18: 104,165 and 72,047)
+     - 445.8 x 253.8 die
+   * - r21
+     - letaba_decap
+     - 8eb4015, r20's global route
+     - detailed route again, 12 threads, stopped in iteration 9 as not converging; 95% of the violations in the channel under the SRAM row, where r20 placed 10,081 cells
+     -
+     -
+     -
+     -
+     - 78,665, 40,335, 37,761, 25,271, 22,699, 21,676, 20,795, 20,272, 19,541 (iterations 0 to 8)
      - 445.8 x 253.8 die

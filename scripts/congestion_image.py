@@ -5,7 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 if len(sys.argv) < 5:
-    sys.exit("usage: congestion_image.py DEF CONGESTION_REPORT PNG LEF...")
+    sys.exit("usage: congestion_image.py DEF REPORT PNG LEF...")
 def_file, report_file, png_file = sys.argv[1:4]
 lef_files = sys.argv[4:]
 
@@ -24,7 +24,8 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# each overflowing gcell of the global router's report as a box on a layer of its own
+# each box of the report as a box on a layer of its own: the global router's overflowing gcells,
+# or the detailed router's violation markers, which it writes in the same form
 boxes = re.findall(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)", open(report_file).read())
 if not boxes:
     sys.exit(f"no congestion box in {report_file}")
@@ -59,4 +60,4 @@ view.zoom_fit()
 box = view.active_cellview().cell.dbbox()
 scale = 900 / max(box.width(), box.height())
 view.save_image(png_file, int(box.width() * scale) + 20, int(box.height() * scale) + 20)
-print(f"{png_file}: {len(boxes)} overflowing gcells")
+print(f"{png_file}: {len(boxes)} boxes of {report_file}")
