@@ -643,8 +643,11 @@ module replay_check (
         s6_state <= s5_state;
     end
 
+    // The ring answer is zero outside its acknowledge cycle, so that reg_ring takes it without a
+    // select: the select from rc_tbl_ack fanned out to 256 bits at the far side of the die was the
+    // top's worst setup path (-188.5 ps at SS on the global route of r20).
     assign rc_tbl_ack = s5_ring;
-    assign rc_tbl_rdata = {128'd0, s5_state};
+    assign rc_tbl_rdata = {128'd0, s5_state & {128{s5_ring}}};
 
     // the loop read of stage 1 and write of stage 5 never meet on one bank
     wire         bank0_read = s1_read & ~s1_index[8];

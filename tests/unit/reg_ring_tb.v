@@ -348,6 +348,8 @@ module reg_ring_tb;
                 rc_tbl_ack <= 1'b1;
                 @(posedge clk);
                 rc_tbl_ack <= 1'b0;
+                // the replay unit drives its answer only in the acknowledge cycle
+                rc_tbl_rdata <= 256'd0;
                 @(posedge clk);
                 end
             end
