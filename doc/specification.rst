@@ -476,7 +476,7 @@ Ring
 
 The ring carries messages through all blocks of the chip on ring_clk. A message addressed to this block is executed and returned on the ring with its header marked done and a status in its trailer word. ACCEPTED means the request was taken into the block's single holding register. BUSY means nothing changed and software repeats the message. A write is answered BUSY while an earlier request is still held (including one that waits for the scoreboard), during the lookup clear after ``rst_n``, and after it until table 6 has reported the reset. A request waits in the holding register until the core has finished it. The result of an INSERT or DELETE (OK, FULL, EXISTS, NOTFOUND) is read afterwards with ``RD_REQ`` table 6. Formats, opcodes and tables are in the Letaba-DECAP interface, section Ring messages.
 
-Ring requests cross into clk_core by a four-phase handshake. The ring side raises its request with the held data, the core side samples it through a ``sync_cell``, executes and raises an acknowledge, which the ring side samples through a ``sync_cell`` and answers by lowering the request. The held data is stable from the request until the acknowledge falls.
+Ring requests cross into clk_core by a four-phase handshake. The ring side raises its request with the held data, the core side samples it through a ``sync_cell``, executes and raises an acknowledge, which the ring side samples through a ``sync_cell`` and answers by lowering the request. The held data is stable from the request until the acknowledge falls. Inside the core one table access is outstanding at a time. The unit that executes it (``hash_lookup``, ``key_dist`` or ``replay_check``) answers with a one-cycle acknowledge, and ``reg_ring`` loads the read buffer in that cycle with the OR of the answers: the lookup and key answers gated by their own acknowledge in ``reg_ring``, the replay answer zero outside its acknowledge cycle at its source. The select then never fans out across the die from the replay unit's acknowledge, which was the top's worst setup path on the global route of run r20 (-188.5 ps at SS).
 
 Each SRAM is shared through a fixed-priority arbiter. The replay loop ranks first, then port lookups and key-bus reads, then ring accesses.
 
@@ -526,7 +526,7 @@ Placement
 
 * The 4.32 um strip along the south edge holds the top's port buffers, because every top port needs a buffer and the ``mac_`` ports would otherwise meet partition pins directly.
 * The partitions sit in a row, orientation R0, with their MAC pins on the south edge above the ``mac_`` ports. They abut and fill the core width. Any gap beside the row is a placement blockage, because rows shorter than 14 um get no taps.
-* The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins.
+* The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins. No cell is placed in it under an SRAM: the rows there are cut, as under a macro, and they stay under the logic columns between the SRAMs. Open to placement, the channel under the SRAM row held 10,081 cells in run r20 (logic, repair and hold buffers, merger and port registers), and 92% of the detailed router's violations of run r21 lay there, under the SRAMs themselves.
 * The SRAM row holds four pairs, each two SRAMs facing a logic column of 16 um (14 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 82.5 um wide, and 49.44 um for the replay pair, and together they are centred in the row from x = 73.8 to 370.8 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. The SRAMs block M1 to M4.
 * The north strip holds the merger, the clk_h domain, the fabric pins over the middle 240 um of the north edge, and the pass-through bus. Pass-through stage 1 is fenced into the west 12 um of the north strip and stage 2 into the east 12 um, so that the 520 wires between them run along the strip. Unfenced, placement pulls both stages to one end.
 * The west edge above the partition row holds, from south to north, clk_core at the mouth of the channel that carries its trunk, the scan chain pins, the scan controls, the other clocks, the resets and the ring, all below the top of the SRAM row. The ``pt_in`` pins spread over the west edge of the SRAM row and the north strip on M6, and the ``pt_out`` pins over the east edge.
