@@ -526,7 +526,7 @@ Placement
 
 * The 4.32 um strip along the south edge holds the top's port buffers, because every top port needs a buffer and the ``mac_`` ports would otherwise meet partition pins directly.
 * The partitions sit in a row, orientation R0, with their MAC pins on the south edge above the ``mac_`` ports. They abut and fill the core width. Any gap beside the row is a placement blockage, because rows shorter than 14 um get no taps.
-* The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins. No cell is placed in it under an SRAM: the rows there are cut, as under a macro, and they stay under the logic columns between the SRAMs. Open to placement, the channel under the SRAM row held 10,081 cells in run r20 (logic, repair and hold buffers, merger and port registers), and 92% of the detailed router's violations of run r21 lay there, under the SRAMs themselves.
+* The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins.
 * The SRAM row holds four pairs, each two SRAMs facing a logic column of 16 um (14 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 82.5 um wide, and 49.44 um for the replay pair, and together they are centred in the row from x = 73.8 to 370.8 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. The SRAMs block M1 to M4.
 * The north strip holds the merger, the clk_h domain, the fabric pins over the middle 240 um of the north edge, and the pass-through bus. Pass-through stage 1 is fenced into the west 12 um of the north strip and stage 2 into the east 12 um, so that the 520 wires between them run along the strip. Unfenced, placement pulls both stages to one end.
 * The west edge above the partition row holds, from south to north, clk_core at the mouth of the channel that carries its trunk, the scan chain pins, the scan controls, the other clocks, the resets and the ring, all below the top of the SRAM row. The ``pt_in`` pins spread over the west edge of the SRAM row and the north strip on M6, and the ``pt_out`` pins over the east edge.

@@ -72,53 +72,6 @@ foreach {west_inst east_inst} $pairs {
   set x [expr {$x + [um [[$east_inst getMaster] getWidth]]}]
 }
 set sram_x1 $x
-# The channel under the SRAMs carries wires only (the specification's floorplan: the sa_req_ and
-# sa_rsp_ wiring and the drops to the partition pins), so no cell is placed under an SRAM. Left
-# open, it held 10,081 cells between the partitions' pins and the SRAMs in r20 (logic, 1,964
-# repair and 1,504 hold buffers, merger and port registers), and 92% of the detailed router's
-# violations of r21 lay there, under the SRAMs themselves (19,866 of 21,676 after iteration 5).
-# The rows are cut under each SRAM, as under a macro, so that the placer sees no site there.
-# Under the logic columns between the SRAMs they stay, so that a cell made in the channel is
-# legalized within reach: a placement blockage over the whole channel made the global placer
-# diverge (GPL-0307), and with the whole channel's rows cut two repair buffers found no site
-# (DPL-0036).
-set sram_spans [lsort -real -index 0 [lmap inst $pairs {
-  set box [$inst getBBox]
-  list [expr {[um [$box xMin]] - $sram_halo}] [expr {[um [$box xMax]] + $sram_halo}]
-}]]
-set cut_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y0 [um [$box yMin]]
-  if {$y0 < $part_top - 0.001 || $y0 >= $sram_y - 0.001} continue
-  set x0 [um [$box xMin]]
-  set x1 [um [$box xMax]]
-  set site_master [$row getSite]
-  set site_w [um [$site_master getWidth]]
-  set orient [$row getOrient]
-  set name [$row getName]
-  # the row's pieces between the SRAM spans, each on the row's own site grid
-  set pieces {}
-  set from $x0
-  foreach span $sram_spans {
-    lassign $span a b
-    if {$b <= $from || $a >= $x1} continue
-    lappend pieces $from [expr {min($a, $x1)}]
-    set from [expr {$x0 + ceil(($b - $x0) / $site_w - 1e-6) * $site_w}]
-  }
-  lappend pieces $from $x1
-  odb::dbRow_destroy $row
-  set index 0
-  foreach {a b} $pieces {
-    set sites [expr {int(floor(($b - $a) / $site_w + 1e-6))}]
-    if {$sites < 1} continue
-    odb::dbRow_create $block ${name}_$index $site_master [expr {round($a * 1000)}] [expr {round($y0 * 1000)}] \
-      $orient HORIZONTAL $sites [$site_master getWidth]
-    incr index
-  }
-  incr cut_rows
-}
-puts [format "floorplan: %d channel rows cut under the %d SRAMs" $cut_rows [llength $sram_spans]]
 # Pass-through stage 1 is fenced at the west end of the north strip and stage 2 at its east end,
 # so that the 520 wires between them run along the north strip. Over the SRAM row they took the
 # M6 tracks that the key banks need at the centre (r10). Unfenced, placement pulls both stages
