@@ -246,3 +246,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - 78,665, 40,335, 37,761, 25,271, 22,699, 21,676, 20,795, 20,272, 19,541 (iterations 0 to 8)
      - 445.8 x 253.8 die
+   * - r22
+     - letaba_decap
+     - 707ceeb (trial)
+     - the table answers merged with an OR (RTL); synthesis to the repair on the signal nets' global route, stopped in that repair
+     - -286.6 when stopped (merger lanes to fab_tdata); +21.4 after the tree
+     - -20.0 when stopped
+     - 1,661 and 2,341 hold buffers (tree and FF stages)
+     - none after 22 iterations
+     -
+     - 445.8 x 253.8 die
+   * - r23
+     - letaba_decap
+     - b4a248d (trial)
+     - r22 with the channel's rows cut under the SRAMs; placement to the FF hold stage, stopped; the tree's nodes pushed away (clk_core insertion 769.3 ps), change taken back in 2d3e7f9
+     - -167.4 placed, -153.8 after the tree
+     - -2.0 after the tree
+     - 3,204 and 2,108 hold buffers
+     -
+     -
+     - 445.8 x 253.8 die

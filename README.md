@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow on that floorplan, its clock nets routed before its signal nets (DR-23), but it has no detailed route, GDS or sign-off run. Its first detailed route (r18) did not converge: about 15,000 hold buffers crowded M2 and M4. They came from the top tree's skew and from the two trees' different speeds at FF, and the plain buffers that hold repair used. The top's tree is now built without the tree builder's obstruction-aware mode (r19), levelled for both corners, and hold repair may use the kit's hold buffers (r20), which took the hold buffers before global routing from 10,392 to 4,196. On r20's global route setup misses by 188.5 ps at SS on the table reads into `u_reg_ring`, FF hold meets after repair, and 5,893 hold buffers remain in the layout (about 15,300 in r18); its detailed router's first two iterations left 78,665 and 40,335 violations on M2 and M4 (r18: 104,165 and 72,047), and it had not ended when this was written (runs/r20_top_hold_buffers.rst). RTL freeze is declared below.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r23_top_trials.rst). RTL freeze is declared below, with the one change after it.
 
 | item | state | run, commit |
 |---|---|---|
@@ -26,13 +26,15 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top on the floorplan of DR-24 | placed timing-driven (+0.2 ps); after the tree setup +20.1 ps and hold +9.8 ps at SS, FF hold -0.1 ps after repair, clk_core insertion 589.7 ps on estimated wires and 620.8 ps on the clock nets' own global route; its global route and repair are in the next row | r17, 40b7844 |
 | top global route and detailed route on r17's placement | signal nets routed with no overflow after 20 congestion iterations; setup -147.6 ps at SS after repair, FF hold -1.4 ps after repair with 15,307 hold buffers in the layout; the detailed router left 104,165, 72,047 and 71,196 violations in its first three iterations (M2 and M4) and was stopped. Cause: the top tree's skew (registers at 523 to 633 ps), which the tree builder's obstruction-aware mode made; r19 builds the tree without it | r18 |
 | top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route. Global route: no overflow after 21 iterations, setup -188.5 ps at SS after repair, FF hold +3.7 ps after repair, 5,893 hold buffers in all | r19, r20, f7fc3de |
-| top detailed route, GDS, sign-off, flat checks | not reached | r18 |
+| top detailed route | r21 (r20's global route again, 12 threads): 78,665 to 19,541 violations in iterations 0 to 8, stopped as not converging; 95.3% of the markers after iteration 5 in the channel under the SRAM row (runs/r21_route_drc.png) | r21, 8eb4015 |
+| top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9) | r22, r23 (trials, commits 707ceeb and b4a248d) |
+| top GDS, sign-off, flat checks | not reached | r21 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test. One has been made since: 707ceeb merges the ring table answers in `reg_ring` with an OR, the replay unit gating its answer with its own acknowledge, because the select from that acknowledge fanned out across the die to the 256-bit read buffer and was the top's worst setup path on r20's global route (-188.5 ps at SS, 132 of 309 failing endpoints). The partition's RTL is unchanged.
 
 The outlines follow from the placed partition at 58% utilization (`make outline`, flow/outline.tcl). At RTL freeze that gave a partition of 110.862 x 111.240 um and a die of 444.528 x 222.480 um, with the four partitions abutting along the south edge, the 84 um SRAM row above them and channels of 11.34 um. The top's global route then showed the north strip too narrow, so the die grows north by 30.24 um (DR-22). The top's detailed router then found the partitions' M5 pins and the SRAMs' M4 pins off its tracks, so the partition's width and the partitions' origin are whole multiples of 0.432 um and the SRAM row starts on a multiple of 2.16 um, with the port strip 1.08 um taller (DR-24): partition 111.024 x 111.240 um, die 445.824 x 253.800 um (aspect 1.76), channel 11.34 um and north strip 41.82 um. `OUTLINE_CELLS=7013.8 make outline` repeats the derivation with the cell area of the RTL freeze. The derivation is in the specification (Floorplan, Size), runs/r04_r05_outline_and_top_closure.rst, runs/r14_top_floorplan.rst and runs/r15_top_route.rst.
 
@@ -73,8 +75,8 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top has no detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17), and its global route converges with no overflow (r18). A routability-driven placement with the congestion target raised to 1.25 routed worse (r18). The detailed router did not converge on r18's layout, whose 15,307 hold buffers crowd M2 and M4; they follow from the top tree's skew, and r19 is the rebuild with the tree's H-tree nodes left over the SRAMs.
-* On the top's global route after repair setup reads -188.5 ps at SS (r20; -147.6 ps in r18). Repair stalls on the table reads into `u_reg_ring.read_buffer`, which cross the die from the lookup, key and replay tables under a one-period limit; the tree does not touch them. A register stage on that path, or a multicycle with its proof, needs an RTL change, for which this report is the reason.
+* The top has no finished detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. r21's detailed route did not converge (19,541 violations after nine iterations); its violations lay in the channel under the SRAM row, which r20 filled with 10,081 cells. Cutting the channel's rows under the SRAMs (r23) moved the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps against 575.8 ps) and was taken back; the cure has to leave the tree's nodes a place near the SRAMs, for example rows kept for the tree alone or a partial blockage that the placer honours. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). The route stage now saves its database after at most 12 router iterations with any violations written down as a miss, so that GDS and sign-off can report on a route that does not reach zero; the top's ECO stage then routes only the nets it touches, in one router pass.
+* Top setup (r20's global route, after repair, 309 failing endpoints at SS): the table reads into `u_reg_ring.read_buffer` (-188.5 ps, 132 endpoints) are changed in the RTL (707ceeb). Further groups, each read on r20's global route: `u_merger.fab_tdata` and `fab_tkeep` from the merger lanes, a clk_core to clk_h path of one clk_core period across the die (-113.2 ps, 72 endpoints); the synchronous reset from the single `core_rst_n` register to the top's units (`u_key_dist.key_data`, -86.8 ps, 29 endpoints), for which a register a unit is the usual cure; the scan and port budgets of `u_port3` (`scan_out` -103.4 ps, `scan_in` -83.8 ps, `sa_rsp_index` -66.0 ps); `u_replay_check` pipeline paths (-73.1 ps) and the `pt_in` stage (-55.6 ps). With the RTL change (r22) the merger's group set the figure at -286.6 ps when the repair was stopped.
 * The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
 * The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
