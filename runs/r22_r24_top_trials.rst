@@ -1,5 +1,5 @@
-r22 and r23: the table answers' merge, and the channel's rows cut under the SRAMs
-===================================================================================
+r22 to r24: the table answers' merge, and the channel's rows cut under the SRAMs
+=================================================================================
 
 Level ``letaba_decap``, trials in a build folder of their own, by the stage scripts of the flow in order (3 threads, 8 from r23's tree on), while r21 held 12 threads.
 
@@ -71,3 +71,38 @@ r21 left 95% of its router violations in the channel under the SRAM row (runs/r2
      - 1,661 and 2,341
 
 The tree is the cause: the tree builder's H-tree nodes, left where they fall over the SRAMs (the top's tree script, r19), had been legalized into the channel under them, and without rows there they land far off. r23 was stopped after its FF hold stage, and the floorplan change was taken back (2d3e7f9). The channel's congestion stays open; its cure has to leave the tree's nodes a place near the SRAMs.
+
+r24: the channel's rows cut under the SRAMs except the eight below their edge
+------------------------------------------------------------------------------
+
+r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tree nodes over the SRAMs' lower half are legalized, and cut the 34 rows below them. It ran from the floorplan to the tree stage (4 threads), on 707ceeb's RTL; the floorplan script of the trial is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r24
+     - r23
+     - r22
+   * - placement stage's end, setup (SS)
+     - -89.6 ps (merger lanes to ``fab_tkeep``)
+     - -196.3 ps
+     - not kept
+   * - placed, at the tree stage's start
+     - -212.3 ps
+     - -167.4 ps
+     - +1.7 ps
+   * - clk_core insertion and mean, estimated wires, after the tree
+     - 615.9 and 522.7 ps
+     - 769.3 and 629.4 ps
+     - 575.8 and 519.3 ps
+   * - crossings, clk_core to clk_h and clk_h to clk_core
+     - -63.4 and -157.3 ps
+     - -315.6 and -28.3 ps
+     - +32.3 and -183.8 ps
+   * - tree stage, setup after repair, and its hold buffers
+     - -45.6 ps (``u_key_dist.bank`` to ``key_data``), 1,169
+     - -153.8 ps, 3,204
+     - +21.4 ps, 1,661
+
+r24 brings the tree most of the way back (insertion 615.9 ps, 21 ps over the limit of 595 ps, mean as r20's) at the cost of 67 ps of setup after the tree. Whether the channel then routes is not known: none of r22 to r24 reached the detailed router. The clk_h divider took its clock from the trunk's first buffer, 296 um from the clk_h root, and clk_h came 76 ps after the clk_core mean.
