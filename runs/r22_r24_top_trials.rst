@@ -75,7 +75,7 @@ The tree is the cause: the tree builder's H-tree nodes, left where they fall ove
 r24: the channel's rows cut under the SRAMs except the eight below their edge
 ------------------------------------------------------------------------------
 
-r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tree nodes over the SRAMs' lower half are legalized, and cut the 34 rows below them. It ran from the floorplan to the tree stage (4 threads), on 707ceeb's RTL; the floorplan script of the trial is not committed.
+r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tree nodes over the SRAMs' lower half are legalized, and cut the 34 rows below them. It ran from the floorplan to the tree stage (4 threads), on 707ceeb's RTL. Its floorplan script is the committed one with runs/r24_floorplan.patch applied (``git apply runs/r24_floorplan.patch``); the patch is not part of the flow.
 
 .. list-table::
    :header-rows: 1

@@ -268,7 +268,7 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 445.8 x 253.8 die
    * - r24
      - letaba_decap
-     - 51495ec (trial; floorplan script not committed)
+     - 51495ec with runs/r24_floorplan.patch (trial)
      - r22 with the channel's rows cut under the SRAMs except the eight below their edge; floorplan to the tree stage
      - -89.6 placed, -45.6 after the tree
      - -0.1 after the tree

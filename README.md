@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open; keeping the eight rows below the SRAMs' edge (r24, not committed) brought the insertion back to 615.9 ps at 67 ps of setup after the tree, and none of these trials reached the detailed router. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r24_top_trials.rst). RTL freeze is declared below, with the one change after it.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open; keeping the eight rows below the SRAMs' edge (r24, runs/r24_floorplan.patch, not in the flow) brought the insertion back to 615.9 ps at 67 ps of setup after the tree, and none of these trials reached the detailed router. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r24_top_trials.rst). RTL freeze is declared below, with the one change after it.
 
 | item | state | run, commit |
 |---|---|---|
