@@ -76,7 +76,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 Other open items, each also in signoff/pending where sign-off can name it:
 
 * The top has no finished detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. r21's detailed route did not converge (19,541 violations after nine iterations); its violations lay in the channel under the SRAM row, which r20 filled with 10,081 cells. Cutting the channel's rows under the SRAMs (r23) moved the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps against 575.8 ps) and was taken back; the cure has to leave the tree's nodes a place near the SRAMs. r24 kept the eight rows below the SRAMs' edge and cut the 34 below them: clk_core insertion 615.9 ps (limit 595 ps), setup -45.6 ps after the tree against +21.4 ps in r22; its routing is not known. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). The route stage now saves its database after at most 12 router iterations with any violations written down as a miss, so that GDS and sign-off can report on a route that does not reach zero; the top's ECO stage then routes only the nets it touches, in one router pass.
-* Top setup (r20's global route, after repair, 309 failing endpoints at SS): the table reads into `u_reg_ring.read_buffer` (-188.5 ps, 132 endpoints) are changed in the RTL (707ceeb). Further groups, each read on r20's global route: `u_merger.fab_tdata` and `fab_tkeep` from the merger lanes, a clk_core to clk_h path of one clk_core period across the die (-113.2 ps, 72 endpoints); the synchronous reset from the single `core_rst_n` register to the top's units (`u_key_dist.key_data`, -86.8 ps, 29 endpoints), for which a register a unit is the usual cure; the scan and port budgets of `u_port3` (`scan_out` -103.4 ps, `scan_in` -83.8 ps, `sa_rsp_index` -66.0 ps); `u_replay_check` pipeline paths (-73.1 ps) and the `pt_in` stage (-55.6 ps). With the RTL change (r22) the merger's group set the figure at -286.6 ps when the repair was stopped.
+* Top setup (r20's global route, after repair, 309 failing endpoints at SS): the table reads into `u_reg_ring.read_buffer` (-188.5 ps, 132 endpoints) are changed in the RTL (707ceeb). Further groups, each read on r20's global route: `u_merger.fab_tdata` and `fab_tkeep` from the merger lanes, a clk_core to clk_h path of one clk_core period across the die (-113.2 ps, 72 endpoints); `u_key_dist.key_data` (29 endpoints), whose worst path (-86.8 ps) starts at the single `core_rst_n` register, whose synchronous reset fans out to all of the top's units (a register a unit is the usual cure; the other 28 paths were not read); the scan and port budgets of `u_port3` (`scan_out` -103.4 ps, `scan_in` -83.8 ps, `sa_rsp_index` -66.0 ps); `u_replay_check` pipeline paths (-73.1 ps) and the `pt_in` stage (-55.6 ps). With the RTL change (r22) the merger's group set the figure at -286.6 ps when the repair was stopped.
 * The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
 * The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
