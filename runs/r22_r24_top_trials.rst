@@ -75,7 +75,7 @@ The tree is the cause: the tree builder's H-tree nodes, left where they fall ove
 r24: the channel's rows cut under the SRAMs except the eight below their edge
 ------------------------------------------------------------------------------
 
-r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tree nodes over the SRAMs' lower half are legalized, and cut the 34 rows below them. It ran from the floorplan to the tree stage (4 threads), on 707ceeb's RTL. Its floorplan script is the committed one with runs/r24_floorplan.patch applied (``git apply runs/r24_floorplan.patch``); the patch is not part of the flow.
+r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tree nodes over the SRAMs' lower half are legalized, and cut the 34 rows below them. It ran from the floorplan to the tree stage (4 threads), then to the clock nets' global route, on 707ceeb's RTL. Its floorplan script is the committed one with runs/r24_floorplan.patch applied (``git apply runs/r24_floorplan.patch``); the patch is not part of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -104,5 +104,7 @@ r24 kept the channel's top eight rows (2.16 um) under the SRAMs, where the H-tre
      - -45.6 ps (``u_key_dist.bank`` to ``key_data``), 1,169
      - -153.8 ps, 3,204
      - +21.4 ps, 1,661
+
+After the FF hold stage (fast hold -0.1 ps, 14 threads) the clock nets' own global route failed: 390 overflowing M5 tracks after 30 congestion iterations (GRT-0116), where r20's and r22's clock routes had none. So r24 is not routable as it stands either.
 
 r24 brings the tree most of the way back (insertion 615.9 ps, 21 ps over the limit of 595 ps, mean as r20's) at the cost of 67 ps of setup after the tree. Whether the channel then routes is not known: none of r22 to r24 reached the detailed router. The clk_h divider took its clock from the trunk's first buffer, 296 um from the clk_h root, and clk_h came 76 ps after the clk_core mean.

@@ -269,10 +269,10 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r24
      - letaba_decap
      - 51495ec with runs/r24_floorplan.patch (trial)
-     - r22 with the channel's rows cut under the SRAMs except the eight below their edge; floorplan to the tree stage
+     - r22 with the channel's rows cut under the SRAMs except the eight below their edge; floorplan to the clock nets' global route, which overflowed on M5 (390 tracks, GRT-0116)
      - -89.6 placed, -45.6 after the tree
      - -0.1 after the tree
      - 1,169 hold buffers (tree stage)
-     -
+     - 390 on M5, clock nets' route
      -
      - 445.8 x 253.8 die

@@ -8,7 +8,7 @@ The picture is the top after placement (run r14, 444.5 x 252.7 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open; keeping the eight rows below the SRAMs' edge (r24, runs/r24_floorplan.patch, not in the flow) brought the insertion back to 615.9 ps at 67 ps of setup after the tree, and none of these trials reached the detailed router. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r24_top_trials.rst). RTL freeze is declared below, with the one change after it.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open; keeping the eight rows below the SRAMs' edge (r24, runs/r24_floorplan.patch, not in the flow) brought the insertion back to 615.9 ps at 67 ps of setup after the tree, but its clock nets' global route overflowed on M5, and none of these trials reached the detailed router. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r24_top_trials.rst). RTL freeze is declared below, with the one change after it.
 
 | item | state | run, commit |
 |---|---|---|
@@ -27,7 +27,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top global route and detailed route on r17's placement | signal nets routed with no overflow after 20 congestion iterations; setup -147.6 ps at SS after repair, FF hold -1.4 ps after repair with 15,307 hold buffers in the layout; the detailed router left 104,165, 72,047 and 71,196 violations in its first three iterations (M2 and M4) and was stopped. Cause: the top tree's skew (registers at 523 to 633 ps), which the tree builder's obstruction-aware mode made; r19 builds the tree without it | r18 |
 | top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route. Global route: no overflow after 21 iterations, setup -188.5 ps at SS after repair, FF hold +3.7 ps after repair, 5,893 hold buffers in all | r19, r20, f7fc3de |
 | top detailed route | r21 (r20's global route again, 12 threads): 78,665 to 19,541 violations in iterations 0 to 8, stopped as not converging; 95.3% of the markers after iteration 5 in the channel under the SRAM row (runs/r21_route_drc.png) | r21, 8eb4015 |
-| top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23, r24) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9). r24, the eight rows below the SRAMs' edge kept: clk_core insertion 615.9 ps, setup -45.6 ps after the tree | r22, r23, r24 (trials, commits 707ceeb, b4a248d, 51495ec) |
+| top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23, r24) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9). r24, the eight rows below the SRAMs' edge kept: clk_core insertion 615.9 ps, setup -45.6 ps after the tree, clock nets' global route overflowing on M5 (390 tracks) | r22, r23, r24 (trials, commits 707ceeb, b4a248d, 51495ec) |
 | top GDS, sign-off, flat checks | not reached | r21 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
@@ -75,7 +75,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top has no finished detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. r21's detailed route did not converge (19,541 violations after nine iterations); its violations lay in the channel under the SRAM row, which r20 filled with 10,081 cells. Cutting the channel's rows under the SRAMs (r23) moved the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps against 575.8 ps) and was taken back; the cure has to leave the tree's nodes a place near the SRAMs. r24 kept the eight rows below the SRAMs' edge and cut the 34 below them: clk_core insertion 615.9 ps (limit 595 ps), setup -45.6 ps after the tree against +21.4 ps in r22; its routing is not known. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). The route stage now saves its database after at most 12 router iterations with any violations written down as a miss, so that GDS and sign-off can report on a route that does not reach zero; the top's ECO stage then routes only the nets it touches, in one router pass.
+* The top has no finished detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. r21's detailed route did not converge (19,541 violations after nine iterations); its violations lay in the channel under the SRAM row, which r20 filled with 10,081 cells. Cutting the channel's rows under the SRAMs (r23) moved the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps against 575.8 ps) and was taken back; the cure has to leave the tree's nodes a place near the SRAMs. r24 kept the eight rows below the SRAMs' edge and cut the 34 below them: clk_core insertion 615.9 ps (limit 595 ps), setup -45.6 ps after the tree against +21.4 ps in r22, and its clock nets' global route overflowed on M5 (390 tracks, GRT-0116), so it is no cure as it stands. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). The route stage now saves its database after at most 12 router iterations with any violations written down as a miss, so that GDS and sign-off can report on a route that does not reach zero; the top's ECO stage then routes only the nets it touches, in one router pass.
 * Top setup (r20's global route, after repair, 309 failing endpoints at SS): the table reads into `u_reg_ring.read_buffer` (-188.5 ps, 132 endpoints) are changed in the RTL (707ceeb). Further groups, each read on r20's global route: `u_merger.fab_tdata` and `fab_tkeep` from the merger lanes, a clk_core to clk_h path of one clk_core period across the die (-113.2 ps, 72 endpoints); `u_key_dist.key_data` (29 endpoints), whose worst path (-86.8 ps) starts at the single `core_rst_n` register, whose synchronous reset fans out to all of the top's units (a register a unit is the usual cure; the other 28 paths were not read); the scan and port budgets of `u_port3` (`scan_out` -103.4 ps, `scan_in` -83.8 ps, `sa_rsp_index` -66.0 ps); `u_replay_check` pipeline paths (-73.1 ps) and the `pt_in` stage (-55.6 ps). With the RTL change (r22) the merger's group set the figure at -286.6 ps when the repair was stopped.
 * The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
 * The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
