@@ -27,7 +27,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# Bounded: on r22's route the worst slack stood at -287 ps from iteration 780 to 2,810 (50 min)
+# while the total crept down, so the repair stops after 1,500 iterations and leaves the rest to
+# the reports.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
