@@ -1,6 +1,10 @@
 THREADS := 8
 # The detailed router runs on its own with more threads; pinned, so that a rerun repeats.
 ROUTE_THREADS := 12
+# Detailed router iterations, a bound a level: the partition reaches zero in 6. The top's router
+# removed under 4% of its violations an iteration after its fifth (r21), at 15 to 26 min each.
+ROUTE_ITERATIONS_letaba_port := 12
+ROUTE_ITERATIONS_letaba_decap := 5
 KIT := /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PORT := build/letaba_port
@@ -29,7 +33,7 @@ endef
 
 define run_openroad
 @echo "$(1): $(2)"
-@LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD_BIN) -threads $(if $(filter route,$(3)),$(ROUTE_THREADS),$(THREADS)) $(2) > build/$(1)/$(3).log 2>&1 || \
+@LEVEL=$(1) BUILD_DIR=build/$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1)) $(OPENROAD_BIN) -threads $(if $(filter route,$(3)),$(ROUTE_THREADS),$(THREADS)) $(2) > build/$(1)/$(3).log 2>&1 || \
   { tail -30 build/$(1)/$(3).log; rm -f build/$(1)/$(3).odb; exit 1; }
 @grep -h "^FLOW-\|^scan: chain\|^scan: [0-9]" build/$(1)/$(3).log || true
 endef

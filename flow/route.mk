@@ -22,7 +22,7 @@ $(2)/grt_hold.sha: $(2)/grt.odb FORCE
 $(2)/grt_shift.sha: $(2)/grt_hold.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_shift.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/route.sha: $(2)/grt_shift.odb FORCE
-	$$(call content,$$(COMMON) flow/route.tcl flow/$(1)/setup.tcl $$<)
+	$$(call content,$$(COMMON) flow/route.tcl flow/$(1)/setup.tcl $$<,$$(ROUTE_ITERATIONS_$(1)))
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
