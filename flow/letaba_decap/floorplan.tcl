@@ -72,6 +72,55 @@ foreach {west_inst east_inst} $pairs {
   set x [expr {$x + [um [[$east_inst getMaster] getWidth]]}]
 }
 set sram_x1 $x
+# The channel under the SRAMs is planned for wires (the specification's floorplan: the sa_req_ and
+# sa_rsp_ wiring and the drops to the partition pins), and 95% of the detailed router's violations
+# in r21 lay there, where r20 had placed 10,081 cells. Every other row of the channel is cut under
+# each SRAM and its halo, so that the placer fills it at most half as densely as the rows beside it,
+# while the clock tree's nodes and the buffers made there still find a site within one row. The
+# other cures failed: a placement blockage over the channel made the global placer diverge
+# (GPL-0307), and so did a partial one (-max_density 30, r25), whose area the placer counted into
+# every fence; rows cut whole under the SRAMs pushed the tree's nodes away (r23), and rows kept
+# only along the SRAMs' edge crowded the clock routes there (r24).
+set sram_spans [lsort -real -index 0 [lmap inst $pairs {
+  set box [$inst getBBox]
+  list [expr {[um [$box xMin]] - $sram_halo}] [expr {[um [$box xMax]] + $sram_halo}]
+}]]
+set cut_rows 0
+foreach site_row [$block getRows] {
+  set box [$site_row getBBox]
+  set y0 [um [$box yMin]]
+  if {$y0 < $part_top - 0.001 || $y0 >= $sram_y - 0.001} continue
+  # the channel's first row, along the partitions' edge, is kept
+  if {round(($y0 - $part_top) / $row) % 2 == 0} continue
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set site_master [$site_row getSite]
+  set site_w [um [$site_master getWidth]]
+  set orient [$site_row getOrient]
+  set name [$site_row getName]
+  # the row's pieces between the SRAM spans, each on the row's own site grid
+  set pieces {}
+  set from $x0
+  foreach span $sram_spans {
+    lassign $span a b
+    if {$b <= $from || $a >= $x1} continue
+    lappend pieces $from [expr {min($a, $x1)}]
+    set from [expr {$x0 + ceil(($b - $x0) / $site_w - 1e-6) * $site_w}]
+  }
+  lappend pieces $from $x1
+  odb::dbRow_destroy $site_row
+  set index 0
+  foreach {a b} $pieces {
+    set sites [expr {int(floor(($b - $a) / $site_w + 1e-6))}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_$index $site_master [expr {round($a * 1000)}] [expr {round($y0 * 1000)}] \
+      $orient HORIZONTAL $sites [$site_master getWidth]
+    incr index
+  }
+  incr cut_rows
+}
+puts [format "floorplan: %d of the channel's rows cut under the %d SRAMs" $cut_rows [llength $sram_spans]]
+
 # Pass-through stage 1 is fenced at the west end of the north strip and stage 2 at its east end,
 # so that the 520 wires between them run along the north strip. Over the SRAM row they took the
 # M6 tracks that the key banks need at the centre (r10). Unfenced, placement pulls both stages
@@ -91,6 +140,26 @@ foreach {prefix x0 x1} [list $pass_stages(west) $core_x0 [expr {$core_x0 + $pass
   if {!$members} { error "no instances under $prefix for its fence" }
   puts [format "floorplan: %d cells of %s fenced to x %.1f to %.1f" $members $prefix $x0 $x1]
 }
+
+# The merger is fenced along the north core edge over the fabric pins, where the specification's
+# floorplan puts it with the clk_h domain. Unfenced (r22), its lanes sat near their partitions'
+# pins, 1,000 of its cells in the channel, and the lane choice ran from a lane's answer pointer to
+# the fabric registers in 2.4 ns against clk_h's 1.78 ns (-786 ps on the global route before
+# repair).
+set merger_x0 [snap [expr {($core_x0 + $core_x1 - $merger_fence(width)) / 2}] $site $core_x0]
+set merger_y0 [snap [expr {$core_y1 - $merger_fence(height)}] $row $core_y0]
+set region [odb::dbRegion_create $block u_merger]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($merger_x0 * 1000)}] [expr {round($merger_y0 * 1000)}] \
+  [expr {round(($merger_x0 + $merger_fence(width)) * 1000)}] [expr {round($core_y1 * 1000)}]
+set group [odb::dbGroup_create $region u_merger]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_merger.* [$inst getName]]} { $group addInst $inst; incr members }
+}
+if {!$members} { error "no instances under u_merger for its fence" }
+puts [format "floorplan: %d cells of u_merger fenced to x %.1f to %.1f, y %.2f to the core edge" $members \
+  $merger_x0 [expr {$merger_x0 + $merger_fence(width)}] $merger_y0]
 
 puts "floorplan: strip $port_strip um, partitions at y $part_y, channel $channel um, SRAM row at y $sram_y, north strip $north um"
 puts "floorplan: partitions x $part_x0 to $part_x1, SRAM row x $sram_x0 to $sram_x1"

@@ -41,6 +41,8 @@ set macro_orient {letaba_port R0 fakeram7_256x256 {R0 MY} fakeram_256x128 {R0 MY
 # pass-through stages, each fenced in a strip at its end of the SRAM row
 array set pass_stages {west u_pt_stage1 east u_pt_stage2}
 set pass_fence 12.0
+# the merger's fence on the north core edge, centred over the fabric pins' 240 um
+array set merger_fence {width 280.0 height 12.96}
 # west to east, each pair {west SRAM, east SRAM} by name; the west one is mirrored so both face the column
 set sram_pairs {
   lookup {u_way0_ram u_way1_ram}
