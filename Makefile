@@ -1,10 +1,12 @@
 THREADS := 8
 # The detailed router runs on its own with more threads; pinned, so that a rerun repeats.
 ROUTE_THREADS := 12
-# Detailed router iterations, a bound a level: the partition reaches zero in 6. The top's router
-# removed under 4% of its violations an iteration after its fifth (r21), at 15 to 26 min each.
+# Detailed router iterations, a bound a level: the partition reaches zero in 6. On the floorplan
+# before r26 the top's router removed under 4% of its violations an iteration after its fifth
+# (r21), at 15 to 26 min each; 8 leaves the top's route of r26 room to converge as the partition's
+# does, and bounds a run that does not.
 ROUTE_ITERATIONS_letaba_port := 12
-ROUTE_ITERATIONS_letaba_decap := 5
+ROUTE_ITERATIONS_letaba_decap := 8
 KIT := /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PORT := build/letaba_port
