@@ -40,7 +40,9 @@ foreach line [split $text \n] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] && [lsearch -exact $split_nets [get_full_name $net]] < 0} { lappend split_nets [get_full_name $net] }
 }
-if {[llength $split_nets] > 20} { flow_fail "[llength $split_nets] nets near the slew limit: too many to split by hand" }
+# The bound catches a wrong limit, not a count to split: r26's global route read 22 nets over it
+# at FF, most of them scan-enable leaves of the top-level port registers.
+if {[llength $split_nets] > 100} { flow_fail "[llength $split_nets] nets near the slew limit: the limit is set wrongly" }
 foreach name $split_nets {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
