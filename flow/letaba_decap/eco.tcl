@@ -104,8 +104,35 @@ if {[llength $added]} {
   close $in
   if {![string is integer -strict $route_violations]} { error "route_violations.txt: no count" }
   set end_iter [expr {$route_violations ? 1 : 12}]
-  file delete -force $build_dir/reports/eco_drc.rpt
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+  # The router can stop with DRT-1231, a pin that it finds no access point for, on a net that the
+  # repair left alone or on one that it split (r26: a merger register's scan-enable pin). That
+  # net's wires are taken away too and the router runs again, at most five times; the pins come
+  # from the router's message in this stage's log.
+  set log_file $build_dir/eco.log
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $build_dir/reports/eco_drc.rpt
+    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} break
+    if {![string match *DRT-1231* $message] || $attempt > 5 || ![file exists $log_file]} { error $message }
+    set in [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+    close $in
+    set freed 0
+    foreach {line pin} $pins {
+      if {[dict exists $cleared $pin]} continue
+      dict set cleared $pin 1
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "DRT-1231 pin $pin: no instance name" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "DRT-1231 pin $pin: no instance $inst_name" }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net eq "NULL"} { error "DRT-1231 pin $pin: no net" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "eco: DRT-1231 on $pin, wires of [$net getName] taken away (attempt $attempt)"
+      incr freed
+    }
+    if {!$freed} { error "DRT-1231 again with no new pin in $log_file: $message" }
+  }
   set markers 0
   if {[file exists $build_dir/reports/eco_drc.rpt]} {
     set in [open $build_dir/reports/eco_drc.rpt]
