@@ -1,7 +1,7 @@
 Letaba-DECAP design review
 ==========================
 
-The architecture was reviewed before design work by readers who had only the requirements and the architecture, and each fault below was shown with a failing case. DR-12 to DR-15 were found later by working cases through the same architecture. DR-16 to DR-24 were found during implementation, in floorplanning, runs, the protocol models and the benches. Every fault is fixed in the specification, and the later ones also in the RTL or the flow. Bench runs are ``+test=NAME`` of the top-level testbench.
+The architecture was reviewed before design work by readers who had only the requirements and the architecture, and each fault below was shown with a failing case. DR-12 to DR-15 were found later by working cases through the same architecture. DR-16 to DR-25 were found during implementation, in floorplanning, runs, the protocol models and the benches. Every fault is fixed in the specification, and the later ones also in the RTL or the flow. Bench runs are ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -132,5 +132,10 @@ The architecture was reviewed before design work by readers who had only the req
      - high
      - The partition's width and the top's margins are whole multiples of 0.432 um, the least multiple of the site and the M5 pitch: partition 111.024 x 111.240 um, die 445.824 um wide. The SRAM row starts on a multiple of 2.16 um (M4 pitch and row), at 127.44 um, with the port strip 1.08 um taller: die 445.824 x 253.800 um. The top's floorplan stops on a partition origin or an SRAM row off those grids.
      - pin-access trials and the detailed route of the top (r15)
+   * - DR-25
+     - The channel that the plan keeps for wires held 10,081 top cells (r20), and 95% of the top's detailed-route violations lay there (r21: 19,541 after nine iterations). The merger, unfenced, sat by its partitions' pins, and its lane choice crossed the die: clk_h missed by 1,046 ps on the global route before repair (r22).
+     - high
+     - Every other row of the channel is cut under the SRAM row's span, and the merger is fenced on the north core edge over the fabric pins. On r26 the channel held 4,795 cells and none of the route's violations, and the top met timing after repair on its global route (+30.2 ps setup, +10.9 ps hold at SS). The merger's fence takes its members by name, so its unnamed combinational cells still pack the rows along the fence (open).
+     - placement trials (r25) and the top's run r26
 
 The static IR drop estimate at the top (1.6 to 1.9% with feed points on a 40 um pitch) leaves little margin under its 2.0% share. It is a risk for the power grid, not a fault.

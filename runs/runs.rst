@@ -276,3 +276,33 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 390 on M5, clock nets' route
      -
      - 445.8 x 253.8 die
+   * - r25
+     - letaba_decap
+     - 0fa8bfd with trial floorplans
+     - four placement trials on r22's netlist: a partial channel blockage (diverged twice, GPL-0307), the merger fenced on the north edge (+13.6 ps, 7,365 channel cells), every other channel row cut under the SRAMs (-40.5 ps, 4,013 channel cells); runs/r25_r27_channel_and_merger.rst
+     - +13.6 and -40.5 placed
+     -
+     -
+     -
+     -
+     - 445.8 x 253.8 die
+   * - r26
+     - letaba_decap
+     - 097c761
+     - both changes of r25 together; floorplan to the detailed route (b803dde, iterations 0 to 8) and the ECO stages
+     - +1.0 placed, +21.0 after the tree, -336.6 before and +30.2 after repair on the global route; -84.6 routed (flow's extraction), -6.1 after the slow-corner ECO
+     - 0.0 after repair on the global route
+     - +10.9 after repair on the global route; 1,116, 1,519 and 223 hold buffers (tree, FF and global-route stages)
+     - none after 12 extra iterations, 1,443 mm
+     - 57,627 after iteration 0, 6,633 after iteration 8; none in the channel (runs/r26_route_drc.png)
+     - 445.8 x 253.8 die
+   * - r27
+     - letaba_decap
+     - 6e2231b
+     - r22's stages, the repair on the global route bounded at 1,500 iterations, then the detailed router, stopped in its first iteration (77,700 violations at 80%) when r26 met timing
+     - -240.1 after repair
+     - -15.4 after repair
+     - +10.1 after repair
+     - none (r22's route)
+     -
+     - 445.8 x 253.8 die
