@@ -218,6 +218,7 @@ checks:
 	tests/divider_phase/run.sh || status=1; \
 	for level in letaba_port letaba_decap; do \
 	  CHECK_DB=build/$$level/final.odb LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	  CHECK_DB=build/$$level/final.odb $(OPENROAD) scripts/check_legal.tcl || status=1; \
 	done; \
 	exit $$status
 include flow/route.mk
