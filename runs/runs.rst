@@ -306,3 +306,13 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - none (r22's route)
      -
      - 445.8 x 253.8 die
+   * - r28
+     - letaba_decap
+     - 8e5ee5f (trial)
+     - r26's route-stage database filled and streamed without the ECO stages, then sign-off by groups (timing, layout, decks, logic, gatesim), partial runs; runs/r28_top_signoff_trial.rst
+     - -84.6 at SS (sign-off)
+     - -4.8 (229 endpoints)
+     - -22.5 at SS, -16.6 at FF (sign-off)
+     -
+     - 6,633 router violations; LVS 74 shorts
+     - 445.8 x 253.8 die, 70% utilization

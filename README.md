@@ -4,11 +4,11 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after placement](runs/letaba_decap_place.png)
 
-The picture is the top after placement (run r14, 444.5 x 252.7 um), with the four partitions along the south edge, the SRAM row above them, the north strip with the merger and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after placement (run r26, 445.8 x 253.8 um), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` places, builds its clock trees and routes globally with no overflow, its clock nets routed before its signal nets (DR-23), but it has no finished detailed route, GDS or sign-off run. r20 cut its hold buffers from about 15,300 to 5,893 (tree without the obstruction-aware mode, levelled for both corners, the kit's hold buffers). r21 ran r20's detailed route again: it fell from 78,665 to 19,541 violations in nine iterations and was stopped as not converging. 95% of those violations lay in the 11.34 um channel between the partitions and the SRAM row, where r20 had placed 10,081 cells, in a channel that the specification plans for wires only (runs/r21_top_route_stopped.rst). Cutting the channel's rows under the SRAMs (r23) kept the cells out but pushed the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps), so that change was taken back and the channel stays open; keeping the eight rows below the SRAMs' edge (r24, runs/r24_floorplan.patch, not in the flow) brought the insertion back to 615.9 ps at 67 ps of setup after the tree, but its clock nets' global route overflowed on M5, and none of these trials reached the detailed router. On r20's global route setup missed by 188.5 ps at SS on the table reads into `u_reg_ring`; the replay unit's answer is now merged without a select that crosses the die (RTL change 707ceeb). r22 ran that RTL on the floorplan of DR-24 up to the repair on the global route, where the merger's clk_core to clk_h paths set the figure (-286.6 ps when it was stopped), so the change's own gain after repair is not measured (runs/r22_r24_top_trials.rst). RTL freeze is declared below, with the one change after it.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now meets timing on its global route: with every other row of the channel under the SRAMs cut and the merger fenced on the north core edge (r26, commit 097c761), setup is +30.2 ps and hold +10.9 ps at SS after repair on the global route, against -240.1 ps on the floorplan before it (r27), and the signal nets route globally with no overflow in 12 extra iterations at 1,443 mm of wire (runs/r25_r27_channel_and_merger.rst). Its detailed route still does not reach zero: the route stage left 6,633 violations after the router's iterations 0 to 8 (r21 on the floorplan before: 19,541), none of them in the channel. They lie above the key banks, along the SRAM row's top edge and just below the merger's fence: the fence takes its members by name, which leaves out the merger's unnamed combinational cells, so the placer packs them into the rows along its edge (runs/r26_route_drc.png). The next floorplan change is a fence whose members are found by connectivity. The flow itself stops at the top's fast-corner ECO stage (Open items), so the top's only GDS so far comes from a trial: it took r26's route-stage database past the ECO stages to fill, GDS and sign-off's checks, group by group (r28, runs/r28_top_signoff_trial.rst, partial runs, so no verdict): setup -84.6 ps at SS from the key unit's table acknowledge into the ring's read buffer, hold -22.5 ps, 927 pins over the slew limit, the router's shorts in LVS and the routing check, and no `[[crossing]]` entries yet for the top; clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equivalence and the RTL check pass. Sign-off's placement check gives no verdict on the top, since OpenROAD's check_placement stops with a range error there; scripts/check_legal.tcl stands in (signoff/pending, 'tool:').
 
 | item | state | run, commit |
 |---|---|---|
@@ -28,7 +28,10 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top tree and hold repair, rebuilt | tree without the obstruction-aware H-tree (r19: top registers at 540 to 604 ps on the tree, 523 to 633 ps before); levelled for both corners and hold repair with the kit's hold buffers (r20): 1,985 and 2,211 hold buffers in the tree and FF stages (3,376 and 7,016 in r19), setup +20.2 ps at SS after the tree, clk_core insertion 549.5 ps on estimated wires and 571.7 ps on the clock nets' own global route. Global route: no overflow after 21 iterations, setup -188.5 ps at SS after repair, FF hold +3.7 ps after repair, 5,893 hold buffers in all | r19, r20, f7fc3de |
 | top detailed route | r21 (r20's global route again, 12 threads): 78,665 to 19,541 violations in iterations 0 to 8, stopped as not converging; 95.3% of the markers after iteration 5 in the channel under the SRAM row (runs/r21_route_drc.png) | r21, 8eb4015 |
 | top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23, r24) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9). r24, the eight rows below the SRAMs' edge kept: clk_core insertion 615.9 ps, setup -45.6 ps after the tree, clock nets' global route overflowing on M5 (390 tracks) | r22, r23, r24 (trials, commits 707ceeb, b4a248d, 51495ec) |
-| top GDS, sign-off, flat checks | not reached | r21 |
+| top on r26's floorplan (every other channel row cut under the SRAMs, merger fenced on the north edge) | placed +1.0 ps with 4,795 cells in the channel (7,844 in r22); after the tree setup +21.0 ps, clk_core insertion 566.8 ps; signal route without overflow after 12 extra iterations (1,443 mm); setup +30.2 ps and hold +10.9 ps at SS after repair on the global route (r27 on the floorplan before: -240.1 ps) | r25, r26, r27, 097c761 |
+| top detailed route on r26 | 57,627 violations after iteration 0 and 6,633 after iteration 8 (r21: 78,665 and 19,541), none in the channel; they lie in two bands above the key banks, along the SRAM row's top edge and just below the merger's fence, where the merger's unnamed combinational cells, which its fence does not take, pack the rows along its edge (runs/r26_route_drc.png) | r26, b803dde |
+| top GDS and sign-off | the flow stops at the top's fast-corner ECO (156 nets near the slew limit at FF against its bound of 100; its router pass took the violations from 6,633 to 19,703). Trial r28 (r26's route-stage database, filled and streamed without the ECO stages, sign-off by groups): PASS corners, parasitics, clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equiv, rtl; FAIL slack (setup -84.6 ps, hold -22.5 ps at SS), electrical (927 slew pins at SS), routing and LVS (router shorts), crossings (no entries for the top); placement no verdict (tool); DRC and gate simulation not finished when this work landed | r26, r28 |
+| top flat checks, scan shift | not run: they read the top's sign-off output of a whole run | r28 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
@@ -45,20 +48,20 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | +0.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r16 |
-| clk_core period, top | 888.888 ps | +20.2 ps after the tree on estimated wires, -188.5 ps after repair on global-route parasitics | r20 |
+| clk_core period, top | 888.888 ps | +21.0 ps after the tree on estimated wires, +30.2 ps after repair on global-route parasitics; on the routed layout, which still has router violations, -84.6 ps before and -6.1 ps after the slow-corner ECO's SLVT swaps (flow's extraction) | r26 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
 | skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat figure not measured | r16, r15 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 571.7 ps clk_core and 625.1 ps clk_h on the clock nets' own global route (r20) | r16, r20 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -48.4 ps on the clock nets' own global route, clk_h to clk_core -171.7 ps on four register pairs (miss) | r16, r20 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 584.3 ps clk_core and 604.2 ps clk_h on the routed layout before the ECOs (r26, flow's extraction) | r16, r26 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -54.2 ps and clk_h to clk_core -151.0 ps on four register pairs (miss) on the routed layout before the ECOs | r16, r26 |
 | port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured. Top: the `pt_in` registers about 50 ps after the mean at SS on the tree and 85 ps after the input delay's reference at FF (r19), a miss | r12, r19 |
-| SLVT share | 25% of cells | partition 0.6%, top 3.2% after the tree (SLVT clock buffers) | r09, r10 |
+| SLVT share | 25% of cells | partition 0.6%, top 3.1% after repair on the global route (SLVT clock buffers and repair) | r09, r26 |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 |
 | top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check; top not routed | r13 |
-| placed cells | about 120,000 | about 273,000 with repair buffers (4 x 51,000 + 68,726 at the top after hold repair), open | r12, r14 |
+| placed cells | about 120,000 | about 262,000 with repair buffers (4 x 51,000 + 58,486 at the top after repair on its global route), open | r12, r26 |
 
 ## Open items
 
@@ -75,13 +78,15 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top has no finished detailed route, GDS or sign-off run, and the flat checks (scripts/own_checks.sh) wait for it. r21's detailed route did not converge (19,541 violations after nine iterations); its violations lay in the channel under the SRAM row, which r20 filled with 10,081 cells. Cutting the channel's rows under the SRAMs (r23) moved the clock tree's H-tree nodes away from the SRAMs (clk_core insertion 769.3 ps against 575.8 ps) and was taken back; the cure has to leave the tree's nodes a place near the SRAMs. r24 kept the eight rows below the SRAMs' edge and cut the 34 below them: clk_core insertion 615.9 ps (limit 595 ps), setup -45.6 ps after the tree against +21.4 ps in r22, and its clock nets' global route overflowed on M5 (390 tracks, GRT-0116), so it is no cure as it stands. On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). The route stage now saves its database after at most 12 router iterations with any violations written down as a miss, so that GDS and sign-off can report on a route that does not reach zero; the top's ECO stage then routes only the nets it touches, in one router pass.
-* Top setup (r20's global route, after repair, 309 failing endpoints at SS): the table reads into `u_reg_ring.read_buffer` (-188.5 ps, 132 endpoints) are changed in the RTL (707ceeb). Further groups, each read on r20's global route: `u_merger.fab_tdata` and `fab_tkeep` from the merger lanes, a clk_core to clk_h path of one clk_core period across the die (-113.2 ps, 72 endpoints); `u_key_dist.key_data` (29 endpoints), whose worst path (-86.8 ps) starts at the single `core_rst_n` register, whose synchronous reset fans out to all of the top's units (a register a unit is the usual cure; the other 28 paths were not read); the scan and port budgets of `u_port3` (`scan_out` -103.4 ps, `scan_in` -83.8 ps, `sa_rsp_index` -66.0 ps); `u_replay_check` pipeline paths (-73.1 ps) and the `pt_in` stage (-55.6 ps). With the RTL change (r22) the merger's group set the figure at -286.6 ps when the repair was stopped.
-* The top's clk_h to clk_core crossing misses its 60 ps target at -171.7 ps on four register pairs (r20, clock nets' own global route); clk_core to clk_h reads -48.4 ps and clk_core insertion 571.7 ps, inside their targets there. The partition's crossings meet the target (r16).
+* The top's detailed route does not reach zero (r26: 6,633 violations after the route stage, in two bands above the key banks). The merger's fence takes its members by name and so leaves the merger's combinational cells, which synthesis leaves unnamed, outside it, packed into the rows along its edge; a fence whose members are found by connectivity, with the repair and hold buffers on its nets added to its group before each legalization, is the next change. The band along the SRAM row's top edge holds the ring's read buffer and its merge of the three 256-bit table answers (557 `u_reg_ring` registers among 5,459 cells over 75 um, r26), which the specification's floorplan puts at the west end. The route stage saves its database after its bounded iterations with the count written down as a miss, so that GDS and sign-off can report on a route that does not reach zero. The top's fast-corner ECO stage failed on r26's routed layout (commit 3addcf3's flow with the DRT-1231 retry of a later commit): at FF it found hold at -16.5 ps and 156 nets within 30 ps of the slew limit, over its bound of 100 (on the global route 26 of the 38 pins over 320 ps at SS were scan-enable pins, which the repair after placement frees and the later repairs leave under case analysis). It still split 123 of them and added 367 hold buffers, and its one router pass over the whole dirty route raised the violations from 6,633 to 19,703, after two stops on DRT-1231 (merger register pins without an access point), each passed by taking that net's wires away and running the router again. So `make` stops at the top's ECO, and the top has no GDS or sign-off run from the flow yet.
+* Top setup on the routed layout: -84.6 ps at SS (sign-off, r28; 229 endpoints), from the key unit's table acknowledge into the ring's read buffer. In `ring_request` that acknowledge gates the key unit's 256-bit answer, so it fans out to the whole read buffer, as the replay unit's did before 707ceeb moved that gating into the replay unit; the same change for the key and lookup units is the next RTL change, with r28's report as its reason. Hold misses by up to 22.5 ps (SS) without the fast-corner ECO, and 927 pins exceed the slew limit at SS, 26 of the worst 38 on r26's global route being scan-enable pins, which the repairs after placement leave under case analysis.
+* The top's sign-off configuration lists no `[[crossing]]` entry: sign-off found 7,513 unlisted crossings on r28's netlist (reset synchronisers, ring to core synchronisers, the ring's read buffer to its output register) and wrote drafts.
+* On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
+* The top's clk_h to clk_core crossing misses its 60 ps target: -111.1 ps on four register pairs after repair on r26's global route and -151.0 ps on its routed layout before the ECOs; clk_core to clk_h reads -81.3 and -54.2 ps there. The partition's crossings meet the target (r16).
 * The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
-* About 273,000 placed cells against about 120,000.
+* About 262,000 placed cells against about 120,000 (r26: 58,486 at the top after repair on its global route, 2,853 of them hold buffers).
 * The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
 * The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the top's fast-corner hold stage (flow/letaba_decap/hold.tcl, which frees the kit's hold buffers) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
 
