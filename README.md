@@ -78,7 +78,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's detailed route does not reach zero (r26: 6,633 violations after the route stage, in two bands above the key banks). The merger's fence takes its members by name and so leaves the merger's combinational cells, which synthesis leaves unnamed, outside it, packed into the rows along its edge; a fence whose members are found by connectivity, with the repair and hold buffers on its nets added to its group before each legalization, is the next change. The band along the SRAM row's top edge holds the ring's read buffer and its merge of the three 256-bit table answers (557 `u_reg_ring` registers among 5,459 cells over 75 um, r26), which the specification's floorplan puts at the west end. The route stage saves its database after its bounded iterations with the count written down as a miss, so that GDS and sign-off can report on a route that does not reach zero. The top's fast-corner ECO stage failed on r26's routed layout (commit 3addcf3's flow with the DRT-1231 retry of a later commit): at FF it found hold at -16.5 ps and 156 nets within 30 ps of the slew limit, over its bound of 100 (on the global route 26 of the 38 pins over 320 ps at SS were scan-enable pins, which the repair after placement frees and the later repairs leave under case analysis). It still split 123 of them and added 367 hold buffers, and its one router pass over the whole dirty route raised the violations from 6,633 to 19,703, after two stops on DRT-1231 (merger register pins without an access point), each passed by taking that net's wires away and running the router again. So `make` stops at the top's ECO, and the top has no GDS or sign-off run from the flow yet.
+* The top's detailed route does not reach zero (r26: 6,633 violations after the route stage, in two bands above the key banks). The merger's fence takes its members by name and so leaves the merger's combinational cells, which synthesis leaves unnamed, outside it, packed into the rows along its edge; a fence whose members are found by connectivity, with the repair and hold buffers on its nets added to its group before each legalization, is the next change. The band along the SRAM row's top edge holds the ring's read buffer and its merge of the three 256-bit table answers (557 `u_reg_ring` registers among 5,459 cells over 75 um, r26), which the specification's floorplan puts at the west end. The route stage saves its database after its bounded iterations with the count written down as a miss, so that GDS and sign-off can report on a route that does not reach zero. The top's fast-corner ECO stage failed on r26's routed layout (flow of 12b0168): at FF it found hold at -16.5 ps and 156 nets within 30 ps of the slew limit, over its bound of 100 (on the global route 26 of the 38 pins over 320 ps at SS were scan-enable pins, which the repair after placement frees and the later repairs leave under case analysis). It still split 123 of them and added 367 hold buffers, and its one router pass over the whole dirty route raised the violations from 6,633 to 19,703, after two stops on DRT-1231 (merger register pins without an access point), each passed by taking that net's wires away and running the router again. So `make` stops at the top's ECO, and the top has no GDS or sign-off run from the flow yet.
 * Top setup on the routed layout: -84.6 ps at SS (sign-off, r28; 229 endpoints), from the key unit's table acknowledge into the ring's read buffer. In `ring_request` that acknowledge gates the key unit's 256-bit answer, so it fans out to the whole read buffer, as the replay unit's did before 707ceeb moved that gating into the replay unit; the same change for the key and lookup units is the next RTL change, with r28's report as its reason. Hold misses by up to 22.5 ps (SS) without the fast-corner ECO, and 927 pins exceed the slew limit at SS, 26 of the worst 38 on r26's global route being scan-enable pins, which the repairs after placement leave under case analysis.
 * The top's sign-off configuration lists no `[[crossing]]` entry: sign-off found 7,513 unlisted crossings on r28's netlist (reset synchronisers, ring to core synchronisers, the ring's read buffer to its output register) and wrote drafts.
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
