@@ -1,7 +1,7 @@
 r28: sign-off's first look at the routed top (trial)
 =====================================================
 
-Level ``letaba_decap``. The flow's top stops at its fast-corner ECO on r26 (README, Open items), so this trial took r26's route-stage database (commit b803dde's route stage, 6,633 router violations) past the ECO stages: ``flow/final.tcl`` (fill) on that database as its input, the stream of the Makefile's ``final.gds`` rule, and then ``signoff run signoff/letaba_decap.toml --only GROUP --out build/signoff/trial_GROUP`` for the groups timing, layout, decks and logic, in parallel, from a clean clone of 8e5ee5f. The result is not the flow's: it has none of the ECO stages' SLVT swaps, hold buffers or slew splits, and the runs are partial (``--only``), so none of them is a sign-off verdict. Figures are sign-off's own.
+Level ``letaba_decap``. The flow's top stops at its fast-corner ECO on r26 (README, Open items), so this trial took r26's route-stage database (commit b803dde's route stage, 6,633 router violations) past the ECO stages: ``flow/final.tcl`` (fill) on that database as its input, the stream of the Makefile's ``final.gds`` rule, and then ``signoff run signoff/letaba_decap.toml --only GROUP --out build/signoff/trial_GROUP`` for the groups timing, layout, decks and logic in parallel, and then the check gatesim, from a clean clone of 8e5ee5f. The result is not the flow's: it has none of the ECO stages' SLVT swaps, hold buffers or slew splits, and the runs are partial (``--only``), so none of them is a sign-off verdict. Figures are sign-off's own.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Level ``letaba_decap``. The flow's top stops at its fast-corner ECO on r26 (READ
      - FAIL: 7,513 crossings with no ``[[crossing]]`` entry; the top's configuration lists none yet
    * - function
      - gatesim
-     - not finished: stopped when this session's work landed; no result
+     - FAIL: 19 of 20 items pass; the final netlist fails ``+test=divider`` from every start (three seeds and all ones): ``pt_out`` differs from ``pt_in`` of two clk_core cycles before at the divider's phase 2 (6,664 ns). The synthesised netlist passes the same run, and the equivalence check passes, so the cause lies in the final netlist's clocking or the simulation of its clock buffers; it is not yet read
    * - function
      - lock, design, bench, coverage, mutants
      - not run here; each passed in CI on the same RTL and configuration (b803dde)

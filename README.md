@@ -8,7 +8,7 @@ The picture is the top after placement (run r26, 445.8 x 253.8 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now meets timing on its global route: with every other row of the channel under the SRAMs cut and the merger fenced on the north core edge (r26, commit 097c761), setup is +30.2 ps and hold +10.9 ps at SS after repair on the global route, against -240.1 ps on the floorplan before it (r27), and the signal nets route globally with no overflow in 12 extra iterations at 1,443 mm of wire (runs/r25_r27_channel_and_merger.rst). Its detailed route still does not reach zero: the route stage left 6,633 violations after the router's iterations 0 to 8 (r21 on the floorplan before: 19,541), none of them in the channel. They lie above the key banks, along the SRAM row's top edge and just below the merger's fence: the fence takes its members by name, which leaves out the merger's unnamed combinational cells, so the placer packs them into the rows along its edge (runs/r26_route_drc.png). The next floorplan change is a fence whose members are found by connectivity. The flow itself stops at the top's fast-corner ECO stage (Open items), so the top's only GDS so far comes from a trial: it took r26's route-stage database past the ECO stages to fill, GDS and sign-off's checks, group by group (r28, runs/r28_top_signoff_trial.rst, partial runs, so no verdict): setup -84.6 ps at SS from the key unit's table acknowledge into the ring's read buffer, hold -22.5 ps, 927 pins over the slew limit, the router's shorts in LVS and the routing check, and no `[[crossing]]` entries yet for the top; clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equivalence and the RTL check pass. Sign-off's placement check gives no verdict on the top, since OpenROAD's check_placement stops with a range error there; scripts/check_legal.tcl stands in (signoff/pending, 'tool:').
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now meets timing on its global route: with every other row of the channel under the SRAMs cut and the merger fenced on the north core edge (r26, commit 097c761), setup is +30.2 ps and hold +10.9 ps at SS after repair on the global route, against -240.1 ps on the floorplan before it (r27), and the signal nets route globally with no overflow in 12 extra iterations at 1,443 mm of wire (runs/r25_r27_channel_and_merger.rst). Its detailed route still does not reach zero: the route stage left 6,633 violations after the router's iterations 0 to 8 (r21 on the floorplan before: 19,541), none of them in the channel. They lie above the key banks, along the SRAM row's top edge and just below the merger's fence: the fence takes its members by name, which leaves out the merger's unnamed combinational cells, so the placer packs them into the rows along its edge (runs/r26_route_drc.png). The next floorplan change is a fence whose members are found by connectivity. The flow itself stops at the top's fast-corner ECO stage (Open items), so the top's only GDS so far comes from a trial: it took r26's route-stage database past the ECO stages to fill, GDS and sign-off's checks, group by group (r28, runs/r28_top_signoff_trial.rst, partial runs, so no verdict): setup -84.6 ps at SS from the key unit's table acknowledge into the ring's read buffer, hold -22.5 ps, 927 pins over the slew limit, the router's shorts in LVS and the routing check, no `[[crossing]]` entries yet for the top, and the final netlist's gate simulation of the divider test; clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equivalence and the RTL check pass. Sign-off's placement check gives no verdict on the top, since OpenROAD's check_placement stops with a range error there; scripts/check_legal.tcl stands in (signoff/pending, 'tool:').
 
 | item | state | run, commit |
 |---|---|---|
@@ -30,7 +30,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23, r24) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9). r24, the eight rows below the SRAMs' edge kept: clk_core insertion 615.9 ps, setup -45.6 ps after the tree, clock nets' global route overflowing on M5 (390 tracks) | r22, r23, r24 (trials, commits 707ceeb, b4a248d, 51495ec) |
 | top on r26's floorplan (every other channel row cut under the SRAMs, merger fenced on the north edge) | placed +1.0 ps with 4,795 cells in the channel (7,844 in r22); after the tree setup +21.0 ps, clk_core insertion 566.8 ps; signal route without overflow after 12 extra iterations (1,443 mm); setup +30.2 ps and hold +10.9 ps at SS after repair on the global route (r27 on the floorplan before: -240.1 ps) | r25, r26, r27, 097c761 |
 | top detailed route on r26 | 57,627 violations after iteration 0 and 6,633 after iteration 8 (r21: 78,665 and 19,541), none in the channel; they lie in two bands above the key banks, along the SRAM row's top edge and just below the merger's fence, where the merger's unnamed combinational cells, which its fence does not take, pack the rows along its edge (runs/r26_route_drc.png) | r26, b803dde |
-| top GDS and sign-off | the flow stops at the top's fast-corner ECO (156 nets near the slew limit at FF against its bound of 100; its router pass took the violations from 6,633 to 19,703). Trial r28 (r26's route-stage database, filled and streamed without the ECO stages, sign-off by groups): PASS corners, parasitics, clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equiv, rtl; FAIL slack (setup -84.6 ps, hold -22.5 ps at SS), electrical (927 slew pins at SS), routing and LVS (router shorts), crossings (no entries for the top); placement no verdict (tool); DRC and gate simulation not finished when this work landed | r26, r28 |
+| top GDS and sign-off | the flow stops at the top's fast-corner ECO (156 nets near the slew limit at FF against its bound of 100; its router pass took the violations from 6,633 to 19,703). Trial r28 (r26's route-stage database, filled and streamed without the ECO stages, sign-off by groups): PASS corners, parasitics, clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equiv, rtl; FAIL slack (setup -84.6 ps, hold -22.5 ps at SS), electrical (927 slew pins at SS), routing and LVS (router shorts), crossings (no entries for the top); placement no verdict (tool); gatesim FAIL on the final netlist's `+test=divider` (19 of 20 items pass); DRC not finished when this work landed | r26, r28 |
 | top flat checks, scan shift | not run: they read the top's sign-off output of a whole run | r28 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
@@ -80,6 +80,7 @@ Other open items, each also in signoff/pending where sign-off can name it:
 
 * The top's detailed route does not reach zero (r26: 6,633 violations after the route stage, in two bands above the key banks). The merger's fence takes its members by name and so leaves the merger's combinational cells, which synthesis leaves unnamed, outside it, packed into the rows along its edge; a fence whose members are found by connectivity, with the repair and hold buffers on its nets added to its group before each legalization, is the next change. The band along the SRAM row's top edge holds the ring's read buffer and its merge of the three 256-bit table answers (557 `u_reg_ring` registers among 5,459 cells over 75 um, r26), which the specification's floorplan puts at the west end. The route stage saves its database after its bounded iterations with the count written down as a miss, so that GDS and sign-off can report on a route that does not reach zero. The top's fast-corner ECO stage failed on r26's routed layout (flow of 12b0168): at FF it found hold at -16.5 ps and 156 nets within 30 ps of the slew limit, over its bound of 100 (on the global route 26 of the 38 pins over 320 ps at SS were scan-enable pins, which the repair after placement frees and the later repairs leave under case analysis). It still split 123 of them and added 367 hold buffers, and its one router pass over the whole dirty route raised the violations from 6,633 to 19,703, after two stops on DRT-1231 (merger register pins without an access point), each passed by taking that net's wires away and running the router again. So `make` stops at the top's ECO, and the top has no GDS or sign-off run from the flow yet.
 * Top setup on the routed layout: -84.6 ps at SS (sign-off, r28; 229 endpoints), from the key unit's table acknowledge into the ring's read buffer. In `ring_request` that acknowledge gates the key unit's 256-bit answer, so it fans out to the whole read buffer, as the replay unit's did before 707ceeb moved that gating into the replay unit; the same change for the key and lookup units is the next RTL change, with r28's report as its reason. Hold misses by up to 22.5 ps (SS) without the fast-corner ECO, and 927 pins exceed the slew limit at SS, 26 of the worst 38 on r26's global route being scan-enable pins, which the repairs after placement leave under case analysis.
+* Sign-off's gate simulation of r28's final top netlist fails `+test=divider` from every start (`pt_out` against `pt_in` at the divider's phase 2), while the synthesised netlist passes it and the equivalence check passes; not yet read.
 * The top's sign-off configuration lists no `[[crossing]]` entry: sign-off found 7,513 unlisted crossings on r28's netlist (reset synchronisers, ring to core synchronisers, the ring's read buffer to its output register) and wrote drafts.
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's clk_h to clk_core crossing misses its 60 ps target: -111.1 ps on four register pairs after repair on r26's global route and -151.0 ps on its routed layout before the ECOs; clk_core to clk_h reads -81.3 and -54.2 ps there. The partition's crossings meet the target (r16).
