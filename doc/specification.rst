@@ -476,7 +476,7 @@ Ring
 
 The ring carries messages through all blocks of the chip on ring_clk. A message addressed to this block is executed and returned on the ring with its header marked done and a status in its trailer word. ACCEPTED means the request was taken into the block's single holding register. BUSY means nothing changed and software repeats the message. A write is answered BUSY while an earlier request is still held (including one that waits for the scoreboard), during the lookup clear after ``rst_n``, and after it until table 6 has reported the reset. A request waits in the holding register until the core has finished it. The result of an INSERT or DELETE (OK, FULL, EXISTS, NOTFOUND) is read afterwards with ``RD_REQ`` table 6. Formats, opcodes and tables are in the Letaba-DECAP interface, section Ring messages.
 
-Ring requests cross into clk_core by a four-phase handshake. The ring side raises its request with the held data, the core side samples it through a ``sync_cell``, executes and raises an acknowledge, which the ring side samples through a ``sync_cell`` and answers by lowering the request. The held data is stable from the request until the acknowledge falls. Inside the core one table access is outstanding at a time. The unit that executes it (``hash_lookup``, ``key_dist`` or ``replay_check``) answers with a one-cycle acknowledge, and ``reg_ring`` loads the read buffer in that cycle with the OR of the answers: the lookup and key answers gated by their own acknowledge in ``reg_ring``, the replay answer zero outside its acknowledge cycle at its source. The select then never fans out across the die from the replay unit's acknowledge, which was the top's worst setup path on the global route of run r20 (-188.5 ps at SS).
+Ring requests cross into clk_core by a four-phase handshake. The ring side raises its request with the held data, the core side samples it through a ``sync_cell``, executes and raises an acknowledge, which the ring side samples through a ``sync_cell`` and answers by lowering the request. The held data is stable from the request until the acknowledge falls. Inside the core one table access is outstanding at a time. The unit that executes it (``hash_lookup``, ``key_dist`` or ``replay_check``) answers with a one-cycle acknowledge, and ``reg_ring`` loads the read buffer in that cycle with the OR of the answers. Each unit's answer is zero outside its acknowledge cycle, gated at its source, so no select fans out across the die from a unit's acknowledge. Such selects were the top's worst setup paths: from the replay unit's acknowledge on the global route of run r20 (-188.5 ps at SS), and, once that was gated at its source, from the key unit's acknowledge on the routed layout of run r26 (-84.6 ps at SS).
 
 Each SRAM is shared through a fixed-priority arbiter. The replay loop ranks first, then port lookups and key-bus reads, then ring accesses.
 

@@ -218,7 +218,9 @@ module hash_lookup (
 
     assign ram_wdata = wd_init ? 256'd0 : modified_word;
 
-    assign lkp_tbl_rdata = raw_way ? rdata1 : rdata0;
+    // The ring answer is zero outside its acknowledge cycle, so that reg_ring merges it without a
+    // select (the key unit's select was the top's worst setup path on the routed layout of r26).
+    assign lkp_tbl_rdata = (raw_way ? rdata1 : rdata0) & {256{lkp_tbl_ack}};
 
     // lookup response
     wire        responding = ((state == ST_LOOKUP) & (~hit | ~kd_busy)) | ((state == ST_HOLD) & ~kd_busy);

@@ -222,7 +222,11 @@ module key_dist (
         end
     end
 
-    assign kd_tbl_rdata = ring_table ? (ring_bank ? ctx_rdata1 : ctx_rdata0) : (ring_bank ? key_rdata1 : key_rdata0);
+    // The ring answer is zero outside its acknowledge cycle, so that reg_ring merges it without a
+    // select: the select from kd_tbl_ack, fanned out to 256 bits at the far side of the die, was the
+    // top's worst setup path on the routed layout of r26 (-84.6 ps at SS).
+    assign kd_tbl_rdata = (ring_table ? (ring_bank ? ctx_rdata1 : ctx_rdata0) : (ring_bank ? key_rdata1 : key_rdata0))
+                          & {256{kd_tbl_ack}};
 
     sram_256x256 u_key_ram0 (
         .clk   (clk),

@@ -149,18 +149,14 @@ module ring_request (
 
     // At most one source answers in a cycle: one unit request is outstanding at a time, and
     // a counters read starts only with no unit busy. The sources are therefore merged with an OR.
-    // The replay unit drives rc_tbl_rdata only in its acknowledge cycle (zero otherwise), so its
-    // data needs no select here; the lookup and key data are selected by their done strobes.
-    wire [255:0] lookup_answer;
-    wire [255:0] key_answer;
+    // Each unit drives its table answer only in its acknowledge cycle (zero otherwise), so the
+    // answers need no select here; the buffer's clock is enabled only by a done strobe.
     wire [255:0] counters_answer;
 
-    assign lookup_answer = lkp_tbl_rdata & {256{lookup_done}};
-    assign key_answer = kd_tbl_rdata & {256{key_done}};
     assign counters_answer = {128'd0, counter_data & {128{counters_read}}};
 
     always @(posedge buffer_clk) begin
-        read_buffer <= lookup_answer | key_answer | rc_tbl_rdata | counters_answer;
+        read_buffer <= lkp_tbl_rdata | kd_tbl_rdata | rc_tbl_rdata | counters_answer;
     end
 
     always @(posedge clk) begin

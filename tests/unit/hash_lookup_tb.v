@@ -119,6 +119,13 @@ module hash_lookup_tb;
     // key dispatch busy model
     integer busy_count = 0;
     assign kd_busy = (busy_count != 0);
+    // reg_ring merges the table answers with an OR, so the lookup unit's answer must be zero
+    // outside its acknowledge cycle (specification, Register ring).
+    always @(posedge clk) begin
+        if (rst_n && !lkp_tbl_ack && (lkp_tbl_rdata !== 256'd0))
+            fail("table answer not zero outside the acknowledge");
+    end
+
     always @(posedge clk) begin
         if (kd_start) begin
             if (kd_busy)

@@ -86,6 +86,13 @@ module key_dist_tb;
     reg window_busy = 1'b0;
     integer window_requests = 0;
 
+    // reg_ring merges the table answers with an OR, so the key unit's answer must be zero
+    // outside its acknowledge cycle (specification, Register ring).
+    always @(posedge clk) begin
+        if (rst_n && !kd_tbl_ack && (kd_tbl_rdata !== 256'd0))
+            fail("table answer not zero outside the acknowledge");
+    end
+
     always @(posedge clk) begin
         wb_ack <= 1'b0;
         if (wb_req) begin

@@ -269,6 +269,8 @@ module reg_ring_tb;
                 lkp_tbl_ack <= 1'b1;
                 @(posedge clk);
                 lkp_tbl_ack <= 1'b0;
+                // the lookup unit drives its answer only in the acknowledge cycle
+                lkp_tbl_rdata <= 256'd0;
                 @(posedge clk);
                 if (lkp_tbl_valid !== 1'b0) begin
                     fail("lookup valid held after ack");
@@ -312,6 +314,8 @@ module reg_ring_tb;
                 kd_tbl_ack <= 1'b1;
                 @(posedge clk);
                 kd_tbl_ack <= 1'b0;
+                // the key unit drives its answer only in the acknowledge cycle
+                kd_tbl_rdata <= 256'd0;
                 @(posedge clk);
                 end
             end
