@@ -8,3 +8,47 @@ patience = 4
 module = "hash_lookup"
 text = ["default: begin"]
 reason = "the state register is only loaded with the 22 named codes, so no input reaches the default arm"
+
+# ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.ring_req"]
+to = ["u_reg_ring.u_request.u_req_sync.u_stage0"]
+reason = "the ring side raises the request once the holding registers are loaded and keeps it high until it sees the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.core_ack"]
+to = ["u_reg_ring.u_ack_sync.u_stage0"]
+reason = "the core raises the acknowledge when the table access has finished and lowers it only after the request has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hash_lookup.lkp_init_done"]
+to = ["u_reg_ring.u_init_sync.u_stage0"]
+reason = "init_done falls at every rst_n and rises once the lookup clear has written both SRAMs, so the ring side samples a slow level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.hold_data", "u_reg_ring.tbl_data", "u_reg_ring.tbl_index", "u_reg_ring.tbl_op", "u_reg_ring.tbl_table"]
+reason = "the holding registers are stable from the request until the acknowledge falls, and the core uses them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.read_buffer", "u_reg_ring.core_result"]
+reason = "the core loads the read buffer and the result before it raises the acknowledge and holds them until the next request, and the ring side reads them only after the synchronised acknowledge"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_rst_sync.u_stage0"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and enters only the sync_cell on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clock_reset.u_ring_rst_sync.u_stage0", "u_clock_reset.u_ring_core_rst_sync.u_stage0"]
+modes = ["func"]
+reason = "rst_ring_n is asynchronous at the port and enters only its two sync_cells, one on ring_clk and one on clk_core"
