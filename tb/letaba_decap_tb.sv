@@ -466,10 +466,16 @@ module letaba_decap_tb;
   endtask
 
   // pass-through bus
+  // Both stages are scan flops, so pt_out carries chain data on every edge that samples
+  // scan_en high and on the edge after it. The comparison skips those edges.
   reg [519:0] pt_history [0:1];
+  reg [1:0] pt_shift_edges = 2'b00;
+
+  always @(posedge clk_core)
+    pt_shift_edges <= {pt_shift_edges[0], scan_en};
 
   task automatic pass_through_step();
-    if (checks_on && pt_out !== pt_history[1])
+    if (checks_on && pt_shift_edges == 2'b00 && pt_out !== pt_history[1])
       fail($sformatf("pt_out differs from pt_in of two clk_core cycles before"));
     pt_history[1] = pt_history[0];
     for (int i = 0; i < 16; i++)
