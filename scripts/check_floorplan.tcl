@@ -174,6 +174,37 @@ foreach name $plain {
   foreach pattern $scan_exclude { if {[string match $pattern $name]} { set listed 1 } }
   if {!$listed} { fail "plain flop $name is not on a chain and not excluded" }
 }
+
+# divider inputs
+# The name list misses a register that synthesis renamed (ds1 is part_div_sync), so the data
+# cone of every plain flop outside the synchronizers is walked back to flops and ports. A scan
+# flop there would put chain data on a divider load.
+set cone_escapes 0
+foreach name $plain {
+  if {[string match *.u_stage0 $name] || [string match *.u_stage1 $name]} continue
+  set queue [list [[$block findInst $name] findITerm D]]
+  set visited [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue input]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $visited [$driver getName]]} continue
+      dict set visited [$driver getName] 1
+      set master [$driver getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        fail "scan flop [$driver getName] feeds the plain flop $name"
+        incr cone_escapes
+      } elseif {![string match DFFHQN* [$master getName]] && ![$master isBlock]} {
+        foreach pin [$driver getITerms] { if {[$pin isInputSignal]} { lappend queue $pin } }
+      }
+    }
+  }
+}
+if {!$cone_escapes} { pass "plain flops take data from ports and plain flops alone" }
+
 # the scan enable's nets: the port's and those of the buffer tree that placement builds on it
 set enable_nets [dict create [[[$block findBTerm $scan_enable] getNet] getName] 1]
 set queue [list [[$block findBTerm $scan_enable] getNet]]

@@ -158,8 +158,72 @@ foreach inst [$block getInsts] {
   if {[string match u_merger.* [$inst getName]]} { $group addInst $inst; incr members }
 }
 if {!$members} { error "no instances under u_merger for its fence" }
-puts [format "floorplan: %d cells of u_merger fenced to x %.1f to %.1f, y %.2f to the core edge" $members \
-  $merger_x0 [expr {$merger_x0 + $merger_fence(width)}] $merger_y0]
+# Synthesis names the merger's registers but not most of its combinational cells, so a fence by
+# name alone left those outside, and the placer packed them along the fence's edge: 1,826 cells in
+# the 5.3 um of rows below it, 66% dense, where the detailed router left most of its violations
+# (r26). The fence also takes every unnamed cell whose loads are all fence members (the merger's
+# own input cones) or whose drivers all are (its own output cones), repeated until none joins.
+proc fence_cone {block group} {
+  set members [dict create]
+  foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $members $name] || [$inst getGroup] ne "NULL"} continue
+      # named cells belong to their own unit
+      if {[string first . $name] >= 0} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      set ins {}
+      set outs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} { lappend outs $net } elseif {[$iterm isInputSignal]} { lappend ins $net }
+      }
+      if {![llength $outs]} continue
+      set loads_inside 1
+      foreach net $outs {
+        if {[llength [$net getBTerms]]} { set loads_inside 0; break }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![dict exists $members [[$iterm getInst] getName]]} { set loads_inside 0; break }
+        }
+        if {!$loads_inside} break
+      }
+      set drivers_inside [expr {[llength $ins] > 0}]
+      foreach net $ins {
+        if {!$drivers_inside} break
+        set driven 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set driven 1
+          if {![dict exists $members [[$iterm getInst] getName]]} { set drivers_inside 0 }
+        }
+        if {!$driven} { set drivers_inside 0 }
+      }
+      if {$loads_inside || $drivers_inside} {
+        $group addInst $inst
+        dict set members $name 1
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  return $joined
+}
+set cone [fence_cone $block $group]
+set fence_area 0.0
+foreach inst [$group getInsts] {
+  set master [$inst getMaster]
+  set fence_area [expr {$fence_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set fence_share [expr {$fence_area / ($merger_fence(width) * $merger_fence(height))}]
+if {$fence_share > 0.6} { error [format "the merger's cells fill %.0f%% of its fence" [expr {100 * $fence_share}]] }
+puts [format "floorplan: %d cells of u_merger and %d unnamed cells of its cones (%.0f um2, %.0f%% of the fence) fenced to x %.1f to %.1f, y %.2f to the core edge" \
+  $members $cone $fence_area [expr {100 * $fence_share}] $merger_x0 [expr {$merger_x0 + $merger_fence(width)}] $merger_y0]
 
 puts "floorplan: strip $port_strip um, partitions at y $part_y, channel $channel um, SRAM row at y $sram_y, north strip $north um"
 puts "floorplan: partitions x $part_x0 to $part_x1, SRAM row x $sram_x0 to $sram_x1"

@@ -22,7 +22,13 @@ set hold_margin 10
 # (r18), and the incremental routes after repair then ended with some overflow (GRT-0116). The
 # overflow is left to the detailed router, whose stage fails on any violation it leaves.
 legalizer_padding
+# Repair leaves the scan enable's nets alone while case analysis holds it, and on r26's global route
+# 26 of the 38 pins over 320 ps of slew at SS were scan-enable pins. The scan controls are freed
+# for this repair, as in flow/place.tcl, and the constraints read again after it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+read_constraints func
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion

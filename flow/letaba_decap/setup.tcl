@@ -70,4 +70,42 @@ set scan_chains 8
 set scan_enable scan_en
 set scan_in_pattern scan_in\[%d\]
 set scan_out_pattern scan_out\[%d\]
-set scan_exclude {*u_clock_reset.ds0* *u_clock_reset.ds1* *u_clock_reset.ds2_top* *u_clock_reset.h_count* *u_clock_reset.h_out* *.u_stage0 *.u_stage1}
+# Synthesis names ds1 after the partition pin that it drives (part_div_sync) and merges h_out
+# into h_count, which has the same next state.
+set scan_exclude {*u_clock_reset.ds0* *u_clock_reset.part_div_sync* *u_clock_reset.ds2_top* *u_clock_reset.h_count* *.u_stage0 *.u_stage1}
+
+# Cells that the repairs and the tree make join no fence's group, so the legalizer moved those that
+# were made inside a fence out to its edge. Before each legalization of the top, every ungrouped
+# core cell that lies inside a fence joins that fence's group.
+proc fence_join {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      set x [expr {$x + [$master getWidth] / 2}]
+      set y [expr {$y + [$master getHeight] / 2}]
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  if {$joined} { puts "fence_join: $joined cells made inside a fence join its group" }
+}
+if {[info commands ::detailed_placement] ne "" && [info commands ::dpl_detailed_placement] eq ""} {
+  rename ::detailed_placement ::dpl_detailed_placement
+  proc ::detailed_placement {args} {
+    fence_join
+    uplevel 1 [list ::dpl_detailed_placement {*}$args]
+  }
+}
