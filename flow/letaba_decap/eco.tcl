@@ -16,6 +16,21 @@ source $flow_dir/parasitics.tcl
 read_layout_parasitics eco_setup
 write_summary eco_unrepaired
 
+# A route that the router left with violations (reports/route_violations.txt) gets no new cells.
+# The router's pass for them would work again on every violation of the route, and on r26 it
+# took them from 6,633 to 19,703. Hold and slew are then left to the threshold-voltage swaps of
+# the eco_hold and eco_slew stages, which keep the wires.
+set in [open $build_dir/reports/route_violations.txt]
+set route_violations [string trim [read $in]]
+close $in
+if {![string is integer -strict $route_violations]} { error "route_violations.txt: no count" }
+if {$route_violations} {
+  puts "FLOW-MISS: $route_violations routing violations after the route stage, so the ECO adds no cells"
+  save_stage eco
+  flow_finish
+  exit 0
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
@@ -95,15 +110,8 @@ if {[llength $added]} {
   puts "eco: $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-  # A route that the router left with violations (reports/route_violations.txt) gets one router
-  # pass for the nets that the repair touched: its search-and-repair iterations would work again
-  # on every violation of the route. A clean route gets the router's iterations, as the route
-  # stage does.
-  set in [open $build_dir/reports/route_violations.txt]
-  set route_violations [string trim [read $in]]
-  close $in
-  if {![string is integer -strict $route_violations]} { error "route_violations.txt: no count" }
-  set end_iter [expr {$route_violations ? 1 : 12}]
+  # the route is clean here, so the router gets its iterations, as the route stage does
+  set end_iter 12
   # The router can stop with DRT-1231, a pin that it finds no access point for, on a net that the
   # repair left alone or on one that it split (r26: a merger register's scan-enable pin). That
   # net's wires are taken away too and the router runs again, at most five times; the pins come
