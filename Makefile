@@ -210,6 +210,8 @@ signoff: handoff
 scan-shift: $(PORT)/final.v $(TOP)/final.v
 	tests/scan_shift/run.sh
 
+# The floorplan check reads the placed database, whose rows hold logic alone; filled, the final
+# one reads 99% of them used.
 checks:
 	@status=0; \
 	scripts/own_checks.sh build/signoff/letaba_port build/signoff/letaba_decap || status=1; \
@@ -217,7 +219,7 @@ checks:
 	tests/xcheck/run.sh || status=1; \
 	tests/divider_phase/run.sh || status=1; \
 	for level in letaba_port letaba_decap; do \
-	  CHECK_DB=build/$$level/final.odb LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	  CHECK_DB=build/$$level/place.odb LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	  CHECK_DB=build/$$level/final.odb $(OPENROAD) scripts/check_legal.tcl || status=1; \
 	done; \
 	exit $$status
