@@ -135,7 +135,7 @@ The architecture was reviewed before design work by readers who had only the req
    * - DR-25
      - The channel that the plan keeps for wires held 10,081 top cells (r20), and 95% of the top's detailed-route violations lay there (r21: 19,541 after nine iterations). The merger, unfenced, sat by its partitions' pins, and its lane choice crossed the die: clk_h missed by 1,046 ps on the global route before repair (r22).
      - high
-     - Every other row of the channel is cut under the SRAM row's span, and the merger is fenced on the north core edge over the fabric pins. On r26 the channel held 4,795 cells and none of the route's violations, and the top met timing after repair on its global route (+30.2 ps setup, +10.9 ps hold at SS). The merger's fence takes its members by name, so its unnamed combinational cells still pack the rows along the fence (open).
+     - Every other row of the channel is cut under the SRAM row's span, and the merger is fenced on the north core edge over the fabric pins. On r26 the channel held 4,795 cells and none of the route's violations, and the top met timing after repair on its global route (+30.2 ps setup, +10.9 ps hold at SS). The merger's fence first took its members by name, so its unnamed combinational cells packed the rows along the fence (r26: 6,633 route violations there and above the key banks). It now also takes the cells of the merger's own input and output cones and the buffers made inside it, and r30's detailed route left 358 violations, none along the fence.
      - placement trials (r25) and the top's run r26
 
 The static IR drop estimate at the top (1.6 to 1.9% with feed points on a 40 um pitch) leaves little margin under its 2.0% share. It is a risk for the power grid, not a fault.

@@ -316,3 +316,43 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - 6,633 router violations; LVS 74 shorts
      - 445.8 x 253.8 die, 70% utilization
+   * - r29
+     - letaba_decap
+     - d88b486, without the ``ds1`` scan fix
+     - the merger's fence by connectivity, fence members made by the repairs, the scan enable repaired on the global route; stopped after the global route for r30; runs/r29_r30_merger_cones.rst
+     - +30.0 after repair on the global route
+     - 0
+     - +10.0 after repair on the global route
+     - none, 1,408 mm
+     -
+     - 445.8 x 253.8 die
+   * - r30
+     - letaba_decap
+     - d88b486, 967c222 after routing
+     - synthesis to GDS by ``make final-top``, then sign-off by groups; runs/r29_r30_merger_cones.rst
+     - -71.1 final (flow's report)
+     - -2.2 final
+     - -25.9 at SS, -17.1 at FF final
+     - none after 13 extra iterations, 1,424 mm
+     - 39,146 after iteration 0, 358 after iteration 8 (runs/r30_route_drc.png)
+     - 445.8 x 253.8 die, 59,341 top cells after the global-route stages
+   * - r31
+     - letaba_decap
+     - 967c222 (trial)
+     - r30's global route, detailed route with the bound raised to 30 iterations, 8 threads; runs/r29_r30_merger_cones.rst
+     -
+     -
+     -
+     -
+     - 358 after iteration 8, 36 after iterations 13 to 15, still routing when this work landed
+     - 445.8 x 253.8 die
+   * - r32
+     - letaba_port
+     - 9f0e2d3
+     - whole sign-off run of r16's layout repeated on the current RTL, for the top's levels check: SIGNOFF PASS, 27 checks
+     - +0.8 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     -
+     - 0
+     - 111.024 x 111.240

@@ -4,11 +4,11 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after placement](runs/letaba_decap_place.png)
 
-The picture is the top after placement (run r26, 445.8 x 253.8 um), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after placement (run r30, 445.8 x 253.8 um), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16, see the table), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now meets timing on its global route: with every other row of the channel under the SRAMs cut and the merger fenced on the north core edge (r26, commit 097c761), setup is +30.2 ps and hold +10.9 ps at SS after repair on the global route, against -240.1 ps on the floorplan before it (r27), and the signal nets route globally with no overflow in 12 extra iterations at 1,443 mm of wire (runs/r25_r27_channel_and_merger.rst). Its detailed route still does not reach zero: the route stage left 6,633 violations after the router's iterations 0 to 8 (r21 on the floorplan before: 19,541), none of them in the channel. They lie above the key banks, along the SRAM row's top edge and just below the merger's fence: the fence takes its members by name, which leaves out the merger's unnamed combinational cells, so the placer packs them into the rows along its edge (runs/r26_route_drc.png). The next floorplan change is a fence whose members are found by connectivity. The flow itself stops at the top's fast-corner ECO stage (Open items), so the top's only GDS so far comes from a trial: it took r26's route-stage database past the ECO stages to fill, GDS and sign-off's checks, group by group (r28, runs/r28_top_signoff_trial.rst, partial runs, so no verdict): setup -84.6 ps at SS from the key unit's table acknowledge into the ring's read buffer, hold -22.5 ps, 927 pins over the slew limit, the router's shorts in LVS and the routing check, no `[[crossing]]` entries yet for the top, and the final netlist's gate simulation of the divider test; clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equivalence and the RTL check pass. Sign-off's placement check gives no verdict on the top, since OpenROAD's check_placement stops with a range error there; scripts/check_legal.tcl stands in (signoff/pending, 'tool:').
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now goes from synthesis to GDS by `make` (run r30; flow of d88b486 and 967c222, RTL of ad492c2), and sign-off reported on it in both modes, run group by group (partial runs, so no verdict; runs/r29_r30_merger_cones.rst). The merger's fence now takes the merger's unnamed combinational cells by connectivity, and with it the detailed route left 358 violations after its iterations 0 to 8 (r26: 6,633), none of them along the fence; they sit at the two mouths of the logic column between the first key bank's SRAMs (runs/r30_route_drc.png). Sign-off on r30's final layout passes corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW at TT), IR (1.47%), size, structure, equiv, rtl, crossings (with the top's new `[[crossing]]` entries), design, bench, coverage, mutants and gate simulation (20 of 20, the divider test included). It fails slack (setup -69.6 ps at SS from the key unit's answer select into the ring's read buffer; hold -25.9 ps at SS and -17.1 ps at FF on the merger's clk_core to clk_h paths), electrical (396 pins over the slew limit at SS), clocks (clock slew 77.9 ps at TT on seven merger clock pins, against 60 ps), routing and LVS (the router's violations, 50 shorts) and record (no whole top run yet). Sign-off's levels check, which failed because the partition's last whole run predated top-level RTL changes that the shared bench compiles, passes since the partition's whole run was repeated on the current RTL (r32, SIGNOFF PASS). Its placement check gives no verdict, since OpenROAD's check_placement stops with a range error on the top; scripts/check_legal.tcl stands in and passes on r30 (signoff/pending, 'tool:').DRC (on 234 of the die's 1,170 windows, which the check samples) fails only where the router left violations: 35 markers in seven M4, M5, V4 and V5 rules at x 200 to 207 um.
 
 | item | state | run, commit |
 |---|---|---|
@@ -16,7 +16,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
 | mutants, both levels (in CI) | pass: partition 29 of 30 and 18 of 20 in control logic, top 30 of 30 and 19 of 20; of the four survivors three are killed by unit benches that the check does not run, one has no legal killing test (Open items) | signoff --only mutants on the RTL of 7aeea4e |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
-| partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +0.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them, on the outline of DR-24 (111.024 x 111.240 um); r13 passed on the outline of the RTL freeze (setup +20.8 ps) | r16, flow of 9aa1c97 on the RTL of fadc536; r13 |
+| partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +0.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them, on the outline of DR-24 (111.024 x 111.240 um); r13 passed on the outline of the RTL freeze (setup +20.8 ps) | r16, flow of 9aa1c97 on the RTL of fadc536; r13; whole run repeated on the RTL of ad492c2 (r32, SIGNOFF PASS, 27 checks) |
 | partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS (not run again on r16's netlist) | r13 netlist |
 | partition's earlier routes | r09 and r12 ended SIGNOFF OPEN (FF hold in shift, tie and scan enable slews), closed in r12 and r13 | r09, r12 |
 | top floorplan for routability | the centre of the SRAM row lacked horizontal tracks (r10); trials went from 52,915 to 2,810 overflowing tracks after four iterations, and the full run routed globally with no overflow after 15 congestion iterations (DR-22) | r14, d4ded06 |
@@ -30,14 +30,15 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top with the RTL change of 707ceeb (r22), and with the channel's rows cut under the SRAMs too (r23, r24) | r22: placed +1.7 ps, tree +21.4 ps, 1,661 and 2,341 hold buffers, clk_core insertion 583.7 ps on the clock nets' route, signal route without overflow, -286.6 ps on the merger's paths when its repair was stopped. r23: placed -167.4 ps, clk_core insertion 769.3 ps and clk_core to clk_h crossing -315.6 ps on estimated wires; the floorplan change was taken back (2d3e7f9). r24, the eight rows below the SRAMs' edge kept: clk_core insertion 615.9 ps, setup -45.6 ps after the tree, clock nets' global route overflowing on M5 (390 tracks) | r22, r23, r24 (trials, commits 707ceeb, b4a248d, 51495ec) |
 | top on r26's floorplan (every other channel row cut under the SRAMs, merger fenced on the north edge) | placed +1.0 ps with 4,795 cells in the channel (7,844 in r22); after the tree setup +21.0 ps, clk_core insertion 566.8 ps; signal route without overflow after 12 extra iterations (1,443 mm); setup +30.2 ps and hold +10.9 ps at SS after repair on the global route (r27 on the floorplan before: -240.1 ps) | r25, r26, r27, 097c761 |
 | top detailed route on r26 | 57,627 violations after iteration 0 and 6,633 after iteration 8 (r21: 78,665 and 19,541), none in the channel; they lie in two bands above the key banks, along the SRAM row's top edge and just below the merger's fence, where the merger's unnamed combinational cells, which its fence does not take, pack the rows along its edge (runs/r26_route_drc.png) | r26, b803dde |
-| top GDS and sign-off | the flow stops at the top's fast-corner ECO (156 nets near the slew limit at FF against its bound of 100; its router pass took the violations from 6,633 to 19,703). Trial r28 (r26's route-stage database, filled and streamed without the ECO stages, sign-off by groups): PASS corners, parasitics, clocks, sdc, constrained, exceptions, grid, macros, power, IR (1.36%), size, structure, equiv, rtl; FAIL slack (setup -84.6 ps, hold -22.5 ps at SS), electrical (927 slew pins at SS), routing and LVS (router shorts), crossings (no entries for the top); placement no verdict (tool); gatesim FAIL on the final netlist's `+test=divider` (19 of 20 items pass); DRC not finished when this work landed | r26, r28 |
-| top flat checks, scan shift | not run: they read the top's sign-off output of a whole run | r28 |
+| top with the merger's fence by connectivity (r29, r30) | 5,186 unnamed cells join the fence and every cell made inside it joins before each legalization; r30 placed +0.8 ps with 130 cells in the rows below the fence (r26: 1,826), +17.3 ps and +10.1 ps at SS after repair on the global route; detailed route 39,146 violations after iteration 0 and 358 after iteration 8, in 53 min | r29, r30, d88b486 |
+| top GDS and sign-off | r28 (trial, r26's route without the ECO stages): sign-off by groups, now superseded. r30 from synthesis by `make final-top`: final layout with 358 router violations, flow's report setup -71.1 ps and hold -25.9 ps at SS, hold -17.1 ps at FF. Sign-off by groups in both modes: PASS corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW), IR (1.47%), size, structure, equiv, rtl, crossings, design, bench, coverage, mutants, gatesim (20 of 20); FAIL slack (setup -69.6 ps, hold -25.9 ps at SS), electrical (396 slew pins), clocks (clock slew 77.9 ps at TT), routing (25 of its 29 items), LVS (50 shorts), record; levels passes after r32; placement no verdict (tool; own check passes); DRC 35 markers in 7 rules, all at the router's violations (234 of 1,170 windows sampled) | r28; r30 |
+| top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing fails to run, since OpenSTA crashes (segmentation fault) while reading the top's constraints on the flat netlist, in every mode and corner | r30 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test. One has been made since: 707ceeb merges the ring table answers in `reg_ring` with an OR, the replay unit gating its answer with its own acknowledge, because the select from that acknowledge fanned out across the die to the 256-bit read buffer and was the top's worst setup path on r20's global route (-188.5 ps at SS, 132 of 309 failing endpoints). The partition's RTL is unchanged.
+RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test. Two have been made since. 707ceeb merges the ring table answers in `reg_ring` with an OR, the replay unit gating its answer with its own acknowledge, because the select from that acknowledge fanned out across the die to the 256-bit read buffer and was the top's worst setup path on r20's global route (-188.5 ps at SS, 132 of 309 failing endpoints). ad492c2 makes the key and lookup units gate their answers the same way, because the key unit's acknowledge then led the top's worst setup path on r26's routed layout (r28, -84.6 ps at SS on 229 endpoints). The partition's RTL is unchanged.
 
 The outlines follow from the placed partition at 58% utilization (`make outline`, flow/outline.tcl). At RTL freeze that gave a partition of 110.862 x 111.240 um and a die of 444.528 x 222.480 um, with the four partitions abutting along the south edge, the 84 um SRAM row above them and channels of 11.34 um. The top's global route then showed the north strip too narrow, so the die grows north by 30.24 um (DR-22). The top's detailed router then found the partitions' M5 pins and the SRAMs' M4 pins off its tracks, so the partition's width and the partitions' origin are whole multiples of 0.432 um and the SRAM row starts on a multiple of 2.16 um, with the port strip 1.08 um taller (DR-24): partition 111.024 x 111.240 um, die 445.824 x 253.800 um (aspect 1.76), channel 11.34 um and north strip 41.82 um. `OUTLINE_CELLS=7013.8 make outline` repeats the derivation with the cell area of the RTL freeze. The derivation is in the specification (Floorplan, Size), runs/r04_r05_outline_and_top_closure.rst, runs/r14_top_floorplan.rst and runs/r15_top_route.rst.
 
@@ -48,20 +49,20 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | +0.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r16 |
-| clk_core period, top | 888.888 ps | +21.0 ps after the tree on estimated wires, +30.2 ps after repair on global-route parasitics; on the routed layout, which still has router violations, -84.6 ps before and -6.1 ps after the slow-corner ECO's SLVT swaps (flow's extraction) | r26 |
+| clk_core period, top | 888.888 ps | +20.2 ps after the tree on estimated wires, +17.3 ps after repair on global-route parasitics; sign-off on the final layout, which still has router violations: setup -69.6 ps at SS (111 endpoints), hold -25.9 ps at SS and -17.1 ps at FF, output setup -66.0 ps on four `scan_out` ports | r30 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
 | skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat figure not measured | r16, r15 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 584.3 ps clk_core and 604.2 ps clk_h on the routed layout before the ECOs (r26, flow's extraction) | r16, r26 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -54.2 ps and clk_h to clk_core -151.0 ps on four register pairs (miss) on the routed layout before the ECOs | r16, r26 |
-| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check; the 25 ps figure is not measured. Top: the `pt_in` registers about 50 ps after the mean at SS on the tree and 85 ps after the input delay's reference at FF (r19), a miss | r12, r19 |
-| SLVT share | 25% of cells | partition 0.6%, top 3.1% after repair on the global route (SLVT clock buffers and repair) | r09, r26 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 542.9 ps clk_core and 595.7 ps clk_h on the routed layout (r30, flow's extraction) | r16, r30 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -29.0 ps, clk_h to clk_core -152.4 ps on the four `pin_out_ready` registers (miss), on the routed layout | r16, r30 |
+| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r16). Top: the worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT and 24.3 ps at FF (sign-off's clocks check on the routed layout) | r16, r30 |
+| SLVT share | 25% of cells | partition 0.7%, top 3.8%, 1.4% of all 273,229 cells (scripts/own_checks.sh on the sign-off output) | r30, r32 |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 |
 | top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check; top not routed | r13 |
-| placed cells | about 120,000 | about 262,000 with repair buffers (4 x 51,000 + 58,486 at the top after repair on its global route), open | r12, r26 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check (r16); top 1.38% on VDD and 1.47% on VSS at sign-off | r16, r30 |
+| placed cells | about 120,000 | about 264,000 with repair buffers (4 x 51,000 + 59,341 at the top after its global-route stages), open | r12, r30 |
 
 ## Open items
 
@@ -78,17 +79,17 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's detailed route does not reach zero (r26: 6,633 violations after the route stage, in two bands above the key banks). The merger's fence takes its members by name and so leaves the merger's combinational cells, which synthesis leaves unnamed, outside it, packed into the rows along its edge; a fence whose members are found by connectivity, with the repair and hold buffers on its nets added to its group before each legalization, is the next change. The band along the SRAM row's top edge holds the ring's read buffer and its merge of the three 256-bit table answers (557 `u_reg_ring` registers among 5,459 cells over 75 um, r26), which the specification's floorplan puts at the west end. The route stage saves its database after its bounded iterations with the count written down as a miss, so that GDS and sign-off can report on a route that does not reach zero. The top's fast-corner ECO stage failed on r26's routed layout (flow of 12b0168): at FF it found hold at -16.5 ps and 156 nets within 30 ps of the slew limit, over its bound of 100 (on the global route 26 of the 38 pins over 320 ps at SS were scan-enable pins, which the repair after placement frees and the later repairs leave under case analysis). It still split 123 of them and added 367 hold buffers, and its one router pass over the whole dirty route raised the violations from 6,633 to 19,703, after two stops on DRT-1231 (merger register pins without an access point), each passed by taking that net's wires away and running the router again. So `make` stops at the top's ECO, and the top has no GDS or sign-off run from the flow yet.
-* Top setup on the routed layout: -84.6 ps at SS (sign-off, r28; 229 endpoints), from the key unit's table acknowledge into the ring's read buffer. In `ring_request` that acknowledge gates the key unit's 256-bit answer, so it fans out to the whole read buffer, as the replay unit's did before 707ceeb moved that gating into the replay unit; the same change for the key and lookup units is the next RTL change, with r28's report as its reason. Hold misses by up to 22.5 ps (SS) without the fast-corner ECO, and 927 pins exceed the slew limit at SS, 26 of the worst 38 on r26's global route being scan-enable pins, which the repairs after placement leave under case analysis.
-* Sign-off's gate simulation of r28's final top netlist fails `+test=divider` from every start (`pt_out` against `pt_in` at the divider's phase 2), while the synthesised netlist passes it and the equivalence check passes; not yet read.
-* The top's sign-off configuration lists no `[[crossing]]` entry: sign-off found 7,513 unlisted crossings on r28's netlist (reset synchronisers, ring to core synchronisers, the ring's read buffer to its output register) and wrote drafts.
+* The top's detailed route does not reach zero: r30's route stage left 358 violations after its iterations 0 to 8 (53 min at 12 threads, the last five about 2 minutes each). They sit at the two mouths of the 16 um logic column between `u_key_dist.u_key_ram0` and `u_context_ram0`, in the channel below it and along the SRAM row's top edge (runs/r30_route_drc.png). A trial with the bound raised to 30 iterations (r31) went on to 159, 64, 44, 39 and then 36 in iterations 9 to 15, all but three of them at the channel corner below `u_context_ram0`'s west edge, where its M4 pins meet the column; it was still routing when this work landed. The top's ECO stage adds no cells on a route with violations, since its router pass reworked every one of them on r26 (6,633 to 19,703), so r30's hold is left to threshold-voltage swaps.
+* Top setup at sign-off: -69.6 ps at SS on 111 endpoints, from `u_key_dist.ring_table` through the key unit's 256-bit answer select, across the die, into `u_reg_ring.read_buffer`. The read buffer's gated clock also arrives about 165 ps before the launching register's. A register stage on the key unit's answer, or a branch of the tree for the read buffer's clock gate level with the registers, is the next change; both need a rebuild of the top.
+* Top hold at sign-off: -25.9 ps at SS (149 endpoints) and -17.1 ps at FF (376), on the merger's clk_core to clk_h paths. The clk_h tree grew by 56 ps from the global to the detailed route (mean 530.6 to 581.2 ps) against 19 ps for clk_core. The fast-corner swap stage stops at the first path with no slower flavour left.
+* The slow-corner ECO stage (flow/eco_setup.tcl) ends at the first path that it cannot improve (r30: 10 cells swapped on one path), and finds cells by their timing names, which misses names with brackets. It is shared with the partition, whose stage checksums a change would alter.
+* Electrical at sign-off: 396 pins over the 0.32 ns slew limit at SS on r30 (927 on r28), worst 0.568 ns; one output 0.5 fF over its capacitance limit. Clocks: the clock slew reaches 77.9 ps at TT on seven merger clock pins inside the fence, against 60 ps.
+* The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -152.4 ps on r30's routed layout; clk_core to clk_h reads -29.0 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
+* Sign-off's record check needs a whole top run with `--record`; r30 was signed off by groups.
+* About 264,000 placed cells against about 120,000 (r30: 59,341 at the top after its global-route stages, 3,567 of them hold buffers).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
-* The top's clk_h to clk_core crossing misses its 60 ps target: -111.1 ps on four register pairs after repair on r26's global route and -151.0 ps on its routed layout before the ECOs; clk_core to clk_h reads -81.3 and -54.2 ps there. The partition's crossings meet the target (r16).
-* The top's port registers on clk_core (`pt_in`, `pt_out`) sit about 50 ps after the clock's mean at SS (r19), against 25 ps (DR-10). Hanging their leaf buffers on earlier tree buffers without repeaters made it worse (r20 record); a branch of their own from the root is the next step.
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
-* About 262,000 placed cells against about 120,000 (r26: 58,486 at the top after repair on its global route, 2,853 of them hold buffers).
-* The slow-corner ECO stage (flow/eco_setup.tcl) finds cells by their timing names, which misses names with brackets, so some of its SLVT swaps may be skipped without a message. The later ECO stages use the timer's pins. It changes with the next rebuild of the partition's ECO.
 * The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the top's fast-corner hold stage (flow/letaba_decap/hold.tcl, which frees the kit's hold buffers) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change.
 
 ## Layout of the repository
