@@ -1,12 +1,11 @@
 THREADS := 8
 # The detailed router runs on its own with more threads; pinned, so that a rerun repeats.
 ROUTE_THREADS := 12
-# Detailed router iterations, a bound a level: the partition reaches zero in 6. On the floorplan
-# before r26 the top's router removed under 4% of its violations an iteration after its fifth
-# (r21), at 15 to 26 min each; 8 leaves the top's route of r26 room to converge as the partition's
-# does, and bounds a run that does not.
+# Detailed router iterations, a bound a level: the partition reaches zero in 6. With the merger's
+# fence taking its cones, the top's route had 358 violations after iteration 8 (r30) and none
+# after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each.
 ROUTE_ITERATIONS_letaba_port := 12
-ROUTE_ITERATIONS_letaba_decap := 8
+ROUTE_ITERATIONS_letaba_decap := 30
 KIT := /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PORT := build/letaba_port

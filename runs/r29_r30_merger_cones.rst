@@ -94,7 +94,7 @@ The route stage (``-droute_end_iter 8``, iterations 0 to 8, 12 threads) took 53 
 
 None of the 358 are left below the merger's fence or along it. They lie at the two mouths of the 16 um logic column between ``u_key_dist.u_key_ram0`` and ``u_key_dist.u_context_ram0`` (x 190 to 230 um): 201 in and beside the channel below it and 159 along the SRAM row's top edge (runs/r30_route_drc.png). By type: 151 end-of-line keep-outs, 131 shorts, 58 spacing and 18 cut spacing; by layer: 172 on M2, 91 on M4, 47 on M3.
 
-r31 (trial) ran the same route stage on r30's database after the global-route stages with the bound raised to 30 iterations, at 8 threads. Its first nine iterations repeated r30's counts exactly, and then:
+r31 (trial) ran the same route stage on r30's database after the global-route stages with the bound raised to 30 iterations, at 8 threads. Its first nine iterations repeated r30's counts exactly, and it reached zero in iteration 22, after 87 minutes on a loaded machine:
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +104,31 @@ r31 (trial) ran the same route stage on r30's database after the global-route st
      - 10
      - 11
      - 12
-     - 13
-     - 14
-     - 15
+     - 13 to 15
+     - 16 to 18
+     - 19
+     - 20, 21
+     - 22
    * - r31
      - 159
      - 64
      - 44
      - 39
      - 36
-     - 36
-     - 36
+     - 6
+     - 3
+     - 2
+     - 0
 
-All but three of the 36 left after iteration 15 lie in one spot, x 205 to 208 um and y 122 to 128 um, in the channel just below the west corner of ``u_key_dist.u_context_ram0``, where its M4 read-data pins meet the logic column and the channel. It was still routing when this work landed. A keep-out for standard cells at that corner is the next floorplan change to try, with the bound raised.
+After iteration 15, all but three of the 36 lay in one spot, x 205 to 208 um and y 122 to 128 um, in the channel just below the west corner of ``u_key_dist.u_context_ram0``, where its M4 read-data pins meet the logic column and the channel. The router's later iterations cleared them. The top's bound is now 30 iterations (Makefile), so the next run of ``make`` routes the top again. On r31's clean route the flow's extraction reads much what it read on r30's:
+
+.. code-block:: text
+
+   eco_setup_unrepaired: slow setup wns -105.8 tns -2968.3, slow hold wns -33.6 tns -2519.6
+   eco_setup_unrepaired: clock clk_h slow sinks 397 insertion 595.1 mean 580.6 min 568.7 skew 26.4 ps
+   eco_setup: slow setup wns -70.9 tns -2242.1, slow hold wns -33.4 tns -2498.1
+
+So the route's violations were not what held the timing back, and the ECO stage's hold buffers and a router pass, which a clean route now gets, were not run on it in this work.
 
 Timing after routing
 --------------------

@@ -339,12 +339,12 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r31
      - letaba_decap
      - 967c222 (trial)
-     - r30's global route, detailed route with the bound raised to 30 iterations, 8 threads; runs/r29_r30_merger_cones.rst
+     - r30's global route, detailed route with the bound raised to 30 iterations, 8 threads, clean in iteration 22; runs/r29_r30_merger_cones.rst
      -
      -
      -
      -
-     - 358 after iteration 8, 36 after iterations 13 to 15, still routing when this work landed
+     - 358 after iteration 8, 36 after iterations 13 to 15, 0 after iteration 22
      - 445.8 x 253.8 die
    * - r32
      - letaba_port

@@ -8,7 +8,7 @@ The picture is the top after placement (run r30, 445.8 x 253.8 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now goes from synthesis to GDS by `make` (run r30; flow of d88b486 and 967c222, RTL of ad492c2), and sign-off reported on it in both modes, run group by group (partial runs, so no verdict; runs/r29_r30_merger_cones.rst). The merger's fence now takes the merger's unnamed combinational cells by connectivity, and with it the detailed route left 358 violations after its iterations 0 to 8 (r26: 6,633), none of them along the fence; they sit at the two mouths of the logic column between the first key bank's SRAMs (runs/r30_route_drc.png). Sign-off on r30's final layout passes corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW at TT), IR (1.47%), size, structure, equiv, rtl, crossings (with the top's new `[[crossing]]` entries), design, bench, coverage, mutants and gate simulation (20 of 20, the divider test included). It fails slack (setup -69.6 ps at SS from the key unit's answer select into the ring's read buffer; hold -25.9 ps at SS and -17.1 ps at FF on the merger's clk_core to clk_h paths), electrical (396 pins over the slew limit at SS), clocks (clock slew 77.9 ps at TT on seven merger clock pins, against 60 ps), routing and LVS (the router's violations, 50 shorts) and record (no whole top run yet). Sign-off's levels check, which failed because the partition's last whole run predated top-level RTL changes that the shared bench compiles, passes since the partition's whole run was repeated on the current RTL (r32, SIGNOFF PASS). Its placement check gives no verdict, since OpenROAD's check_placement stops with a range error on the top; scripts/check_legal.tcl stands in and passes on r30 (signoff/pending, 'tool:').DRC (on 234 of the die's 1,170 windows, which the check samples) fails only where the router left violations: 35 markers in seven M4, M5, V4 and V5 rules at x 200 to 207 um.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now goes from synthesis to GDS by `make` (run r30; flow of d88b486 and 967c222, RTL of ad492c2), and sign-off reported on it in both modes, run group by group (partial runs, so no verdict; runs/r29_r30_merger_cones.rst). The merger's fence now takes the merger's unnamed combinational cells by connectivity, and with it the detailed route left 358 violations after its iterations 0 to 8 (r26: 6,633), none of them along the fence; they sit at the two mouths of the logic column between the first key bank's SRAMs (runs/r30_route_drc.png). With the bound raised to 30 iterations a trial on the same database routed clean in iteration 22 (r31), and the flow's bound is now 30; the top's GDS and sign-off below are still r30's. Sign-off on r30's final layout passes corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW at TT), IR (1.47%), size, structure, equiv, rtl, crossings (with the top's new `[[crossing]]` entries), design, bench, coverage, mutants and gate simulation (20 of 20, the divider test included). It fails slack (setup -69.6 ps at SS from the key unit's answer select into the ring's read buffer; hold -25.9 ps at SS and -17.1 ps at FF on the merger's clk_core to clk_h paths), electrical (396 pins over the slew limit at SS), clocks (clock slew 77.9 ps at TT on seven merger clock pins, against 60 ps), routing and LVS (the router's violations, 50 shorts) and record (no whole top run yet). Sign-off's levels check, which failed because the partition's last whole run predated top-level RTL changes that the shared bench compiles, passes since the partition's whole run was repeated on the current RTL (r32, SIGNOFF PASS). Its placement check gives no verdict, since OpenROAD's check_placement stops with a range error on the top; scripts/check_legal.tcl stands in and passes on r30 (signoff/pending, 'tool:'). DRC (on 234 of the die's 1,170 windows, which the check samples) fails only where the router left violations: 35 markers in seven M4, M5, V4 and V5 rules at x 200 to 207 um.
 
 | item | state | run, commit |
 |---|---|---|
@@ -79,7 +79,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's detailed route does not reach zero: r30's route stage left 358 violations after its iterations 0 to 8 (53 min at 12 threads, the last five about 2 minutes each). They sit at the two mouths of the 16 um logic column between `u_key_dist.u_key_ram0` and `u_context_ram0`, in the channel below it and along the SRAM row's top edge (runs/r30_route_drc.png). A trial with the bound raised to 30 iterations (r31) went on to 159, 64, 44, 39 and then 36 in iterations 9 to 15, all but three of them at the channel corner below `u_context_ram0`'s west edge, where its M4 pins meet the column; it was still routing when this work landed. The top's ECO stage adds no cells on a route with violations, since its router pass reworked every one of them on r26 (6,633 to 19,703), so r30's hold is left to threshold-voltage swaps.
+* The top's detailed route reached zero only in a trial: r30's route stage left 358 violations after its iterations 0 to 8 (53 min at 12 threads, the last five about 2 minutes each). They sit at the two mouths of the 16 um logic column between `u_key_dist.u_key_ram0` and `u_context_ram0`, in the channel below it and along the SRAM row's top edge (runs/r30_route_drc.png). A trial with the bound raised to 30 iterations (r31) reached zero in iteration 22, and the bound is now 30 (Makefile), which the next top run takes; its ECO, timing and sign-off are not yet run. The top's ECO stage adds no cells on a route with violations, since its router pass reworked every one of them on r26 (6,633 to 19,703), so r30's hold is left to threshold-voltage swaps.
 * Top setup at sign-off: -69.6 ps at SS on 111 endpoints, from `u_key_dist.ring_table` through the key unit's 256-bit answer select, across the die, into `u_reg_ring.read_buffer`. The read buffer's gated clock also arrives about 165 ps before the launching register's. A register stage on the key unit's answer, or a branch of the tree for the read buffer's clock gate level with the registers, is the next change; both need a rebuild of the top.
 * Top hold at sign-off: -25.9 ps at SS (149 endpoints) and -17.1 ps at FF (376), on the merger's clk_core to clk_h paths. The clk_h tree grew by 56 ps from the global to the detailed route (mean 530.6 to 581.2 ps) against 19 ps for clk_core. The fast-corner swap stage stops at the first path with no slower flavour left.
 * The slow-corner ECO stage (flow/eco_setup.tcl) ends at the first path that it cannot improve (r30: 10 cells swapped on one path), and finds cells by their timing names, which misses names with brackets. It is shared with the partition, whose stage checksums a change would alter.
