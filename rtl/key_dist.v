@@ -42,6 +42,8 @@ module key_dist (
     reg          ring_write;
     reg          ring_read_wait;
     reg          ring_read_done;
+    reg          ring_read_held;
+    reg  [255:0] ring_answer;
     reg          ring_table;
     reg          ring_bank;
 
@@ -196,13 +198,14 @@ module key_dist (
         end
     end
 
-    // ring access: a write is acknowledged after its request cycle, a read when its data is out
+    // ring access: a write is acknowledged after its request cycle, a read once its answer is registered
     always @(posedge clk) begin
         if (!rst_n) begin
             ring_taken <= 1'b0;
             ring_write <= 1'b0;
             ring_read_wait <= 1'b0;
             ring_read_done <= 1'b0;
+            ring_read_held <= 1'b0;
             ring_table <= 1'b0;
             ring_bank <= 1'b0;
             kd_tbl_ack <= 1'b0;
@@ -210,7 +213,8 @@ module key_dist (
             ring_write <= ring_issue & ring_is_write;
             ring_read_wait <= ring_issue & ~ring_is_write;
             ring_read_done <= ring_read_wait;
-            kd_tbl_ack <= ring_write | ring_read_done;
+            ring_read_held <= ring_read_done;
+            kd_tbl_ack <= ring_write | ring_read_held;
             if (kd_tbl_ack)
                 ring_taken <= 1'b0;
             else if (ring_issue)
@@ -225,8 +229,18 @@ module key_dist (
     // The ring answer is zero outside its acknowledge cycle, so that reg_ring merges it without a
     // select: the select from kd_tbl_ack, fanned out to 256 bits at the far side of the die, was the
     // top's worst setup path on the routed layout of r26 (-84.6 ps at SS).
-    assign kd_tbl_rdata = (ring_table ? (ring_bank ? ctx_rdata1 : ctx_rdata0) : (ring_bank ? key_rdata1 : key_rdata0))
-                          & {256{kd_tbl_ack}};
+    // The answer is registered here, beside the SRAMs, one cycle after the SRAM wrapper holds the
+    // word: on r30's routed layout the table and bank select, fanned out to the 1,024 select
+    // inputs and then carried across the die to reg_ring's read buffer in the same cycle, was the
+    // top's worst setup path (-69.6 ps at SS). The register is loaded every cycle and is zero
+    // outside the cycle after ring_read_held, which is the acknowledge cycle of a read; it needs
+    // no reset, since ring_read_held is low during and after reset.
+    always @(posedge clk) begin
+        ring_answer <= (ring_table ? (ring_bank ? ctx_rdata1 : ctx_rdata0) : (ring_bank ? key_rdata1 : key_rdata0))
+                       & {256{ring_read_held}};
+    end
+
+    assign kd_tbl_rdata = ring_answer;
 
     sram_256x256 u_key_ram0 (
         .clk   (clk),

@@ -81,6 +81,10 @@ foreach bterm [$block getBTerms] {
   }
   if {![llength $pins]} { fail "port $name has no pin"; continue }
   foreach {pattern expected} $sides { if {[string match $pattern $name]} break }
+  # the chains of u_port2 and u_port3 (scan ports 16 to 31), east of the die's centre, on the east edge
+  if {$level ne "letaba_port" && [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index] && $index >= 16 && $index <= 31} {
+    set expected east
+  }
   set found [side $bterm]
   if {$found ne $expected && [incr wrong] <= 10} { fail "port $name on the $found edge, not $expected" }
   set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]

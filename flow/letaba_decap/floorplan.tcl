@@ -245,15 +245,39 @@ spread_pins [port_names pt_in*] west $sram_y $core_y1 M6
 spread_pins [port_names pt_out*] east $sram_y $core_y1 M6
 
 # West edge above the partition row, south to north: clk_core at the mouth of the channel that
-# carries its trunk to the partitions, the partitions' chains, the top's own chains, then scan
-# controls, the other clocks, resets and the ring. Each chain's input sits beside its output,
-# since the chain leaves and returns there.
-set chains {}
-foreach in [port_names scan_in*] out [port_names scan_out*] { lappend chains $in $out }
-set west [concat [port_names clk_core] $chains [port_names scan_en] [port_names scan_mode] [port_names scan_clk] \
+# carries its trunk to the partitions, the chains of the partitions west of the die's centre and
+# the top's own chains, then scan controls, the other clocks, resets and the ring. The chains of
+# the partitions east of the centre take the east edge at the same height, since a partition's
+# chains leave and return at the centre of its north edge: from the west edge, u_port3's chains
+# missed the scan ports' budget by 66 ps at SS on r30's routed layout. Each chain's input sits
+# beside its output, since the chain leaves and returns there. A chain's partition is found from
+# the instance that its scan_in port drives.
+proc chain_partition {name partitions} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[lsearch -exact $partitions [$iterm getInst]] >= 0} { return [$iterm getInst] }
+  }
+  return ""
+}
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set west_chains {}
+set east_chains {}
+foreach in [port_names scan_in*] out [port_names scan_out*] {
+  if {![regexp {^scan_in\[(\d+)\]$} $in -> index] || $out ne "scan_out\[$index\]"} { error "scan ports $in and $out do not pair" }
+  set partition [chain_partition $in $partitions]
+  set east 0
+  if {$partition ne ""} {
+    set box [$partition getBBox]
+    set east [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 > $centre_x}]
+    if {[chain_partition $out $partitions] ne $partition} { error "$in and $out meet different partitions" }
+  }
+  if {$east} { lappend east_chains $in $out } else { lappend west_chains $in $out }
+}
+if {[llength $east_chains] != 32} { error "[expr {[llength $east_chains] / 2}] chains east of the centre, not 16" }
+set west [concat [port_names clk_core] $west_chains [port_names scan_en] [port_names scan_mode] [port_names scan_clk] \
   [port_names rst_n] [port_names div_sync] [port_names ring_clk] [port_names rst_ring_n] [port_names ring_in*] \
   [port_names ring_out*]]
 spread_pins $west west [expr {$part_top + 1}] [expr {$sram_y + $sram_h}] M4
+spread_pins $east_chains east [expr {$part_top + 1}] $sram_y M4
 set left [unplaced_ports]
 if {[llength $left]} { error "ports without a side: $left" }
 
