@@ -59,6 +59,40 @@ proc check_parasitics {} {
   if {$missing || $partial} { miss "$missing loaded drivers without parasitics, $partial partly annotated" }
 }
 
+# Scan chains that enter a partition. At the top a partition is one cell, whose timing model has
+# clk_core as its only clock pin. Flat, the top's chain_clock meets the partition's hierarchical
+# pins and filters them on is_clock, which crashes OpenSTA 3.1 (a segmentation fault on any
+# hierarchical pin). Such a chain takes the clock of the partition's clk_core pin, as at the top,
+# and every other chain is left to the top's procedure.
+proc flat_chain_clock {port} {
+  set input [expr {[get_property $port direction] eq "input"}]
+  set net [get_nets -quiet [get_full_name $port]]
+  for {set depth 0} {[llength $net] && $depth < 12} {incr depth} {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == [expr {$input ? "input" : "output"}]"]
+    if {[llength $pins] != 1} break
+    set cell [get_cells -of_objects $pins]
+    if {[get_property $pins is_hierarchical]} {
+      if {[get_property $cell ref_name] ne "letaba_port"} { error "scan port [get_full_name $port] enters [get_full_name $cell], no partition" }
+      set clocks {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/clk_core]]] {
+        if {![get_property $pin is_hierarchical]} { lappend clocks {*}[get_property $pin clocks] }
+      }
+      return [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : ""}]
+    }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]]} break
+    set next [get_pins -quiet -of_objects $cell -filter "direction == [expr {$input ? "output" : "input"}]"]
+    if {[llength $next] != 1} break
+    set net [get_nets -of_objects $next]
+  }
+  return [::top_chain_clock $port]
+}
+
+proc wrap_chain_clock {command code result op} {
+  if {$code || [lindex $command 1] ne "chain_clock"} return
+  rename ::chain_clock ::top_chain_clock
+  interp alias {} ::chain_clock {} ::flat_chain_clock
+}
+
 set misses 0
 set started [clock seconds]
 set script_dir [file dirname [file normalize [info script]]]
@@ -162,11 +196,17 @@ if {[catch {
   # the port budgets sit at the routed trees' mean arrivals, as sign-off sets them
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
+  # the top's chain_clock is replaced as soon as letaba_decap.sdc defines it
+  if {$level eq "flat"} { trace add execution proc leave wrap_chain_clock }
   foreach sdc $sdc_files {
     set text [capture { read_sdc $sdc }]
     foreach line [split $text \n] {
       if {[regexp {(Warning|Error).*(not found|matches nothing|no matches)} $line]} { error "[file tail $sdc]: $line" }
     }
+  }
+  if {$level eq "flat"} {
+    trace remove execution proc leave wrap_chain_clock
+    if {[info commands ::top_chain_clock] eq ""} { error "letaba_decap.sdc defines no chain_clock to wrap" }
   }
   set_propagated_clock [all_clocks]
   stamp "constraints read"
