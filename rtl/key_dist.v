@@ -57,8 +57,20 @@ module key_dist (
     wire [255:0] ctx_rdata0;
     wire [255:0] ctx_rdata1;
 
-    wire [255:0] key_word = bank ? key_rdata1 : key_rdata0;
-    wire [255:0] ctx_word = bank ? ctx_rdata1 : ctx_rdata0;
+    // One-hot selects of the beat and ring answer words, registered a cycle ahead. On r33's
+    // routed layout the bank and table selects, fanned out to the select inputs along the SRAM
+    // row, missed setup by up to 38.5 ps at SS into kd_tbl_rdata and 32.3 ps into key_data.
+    reg  [7:0]   beat_select;
+    reg  [3:0]   ring_select;
+
+    wire [127:0] beat_word = (key_rdata0[255:128] & {128{beat_select[0]}})
+                           | (key_rdata0[127:0] & {128{beat_select[1]}})
+                           | (key_rdata1[255:128] & {128{beat_select[2]}})
+                           | (key_rdata1[127:0] & {128{beat_select[3]}})
+                           | (ctx_rdata0[255:128] & {128{beat_select[4]}})
+                           | (ctx_rdata0[127:0] & {128{beat_select[5]}})
+                           | (ctx_rdata1[255:128] & {128{beat_select[6]}})
+                           | (ctx_rdata1[127:0] & {128{beat_select[7]}});
 
     // window bottom next pn - 64, its 58-bit decrement split over two cycles
     wire [28:0]  low_decrement;
@@ -139,25 +151,25 @@ module key_dist (
                     3'd3: begin
                         key_valid <= 4'd1 << port;
                         key_beat <= 3'd0;
-                        key_data <= key_word[255:128];
+                        key_data <= beat_word;
                         step <= 3'd4;
                     end
                     3'd4: begin
                         key_valid <= 4'd1 << port;
                         key_beat <= 3'd1;
-                        key_data <= key_word[127:0];
+                        key_data <= beat_word;
                         step <= 3'd5;
                     end
                     3'd5: begin
                         key_valid <= 4'd1 << port;
                         key_beat <= 3'd2;
-                        key_data <= ctx_word[255:128];
+                        key_data <= beat_word;
                         step <= 3'd6;
                     end
                     3'd6: begin
                         key_valid <= 4'd1 << port;
                         key_beat <= 3'd3;
-                        key_data <= ctx_word[127:0];
+                        key_data <= beat_word;
                         step <= 3'd7;
                     end
                     default: begin
@@ -169,6 +181,24 @@ module key_dist (
                             step <= 3'd0;
                         end
                     end
+                endcase
+            end
+        end
+    end
+
+    // beat selects for steps 3 to 6: key high, key low, context high, context low of the bank
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_select <= 8'd0;
+        end else begin
+            beat_select <= 8'd0;
+            if (kd_busy & ~kd_start) begin
+                case (step)
+                    3'd2: beat_select <= bank ? 8'b0000_0100 : 8'b0000_0001;
+                    3'd3: beat_select <= bank ? 8'b0000_1000 : 8'b0000_0010;
+                    3'd4: beat_select <= bank ? 8'b0100_0000 : 8'b0001_0000;
+                    3'd5: beat_select <= bank ? 8'b1000_0000 : 8'b0010_0000;
+                    default: beat_select <= 8'd0;
                 endcase
             end
         end
@@ -206,6 +236,7 @@ module key_dist (
             ring_read_wait <= 1'b0;
             ring_read_done <= 1'b0;
             ring_read_held <= 1'b0;
+            ring_select <= 4'd0;
             ring_table <= 1'b0;
             ring_bank <= 1'b0;
             kd_tbl_ack <= 1'b0;
@@ -214,6 +245,8 @@ module key_dist (
             ring_read_wait <= ring_issue & ~ring_is_write;
             ring_read_done <= ring_read_wait;
             ring_read_held <= ring_read_done;
+            ring_select <= {ring_table & ring_bank, ring_table & ~ring_bank, ~ring_table & ring_bank, ~ring_table & ~ring_bank}
+                           & {4{ring_read_done}};
             kd_tbl_ack <= ring_write | ring_read_held;
             if (kd_tbl_ack)
                 ring_taken <= 1'b0;
@@ -234,10 +267,12 @@ module key_dist (
     // inputs and then carried across the die to reg_ring's read buffer in the same cycle, was the
     // top's worst setup path (-69.6 ps at SS). The register is loaded every cycle and is zero
     // outside the cycle after ring_read_held, which is the acknowledge cycle of a read; it needs
-    // no reset, since ring_read_held is low during and after reset.
+    // no reset, since ring_select is zero during and after reset.
     always @(posedge clk) begin
-        ring_answer <= (ring_table ? (ring_bank ? ctx_rdata1 : ctx_rdata0) : (ring_bank ? key_rdata1 : key_rdata0))
-                       & {256{ring_read_held}};
+        ring_answer <= (key_rdata0 & {256{ring_select[0]}})
+                     | (key_rdata1 & {256{ring_select[1]}})
+                     | (ctx_rdata0 & {256{ring_select[2]}})
+                     | (ctx_rdata1 & {256{ring_select[3]}});
     end
 
     assign kd_tbl_rdata = ring_answer;

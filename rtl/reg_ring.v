@@ -211,6 +211,7 @@ module reg_ring (
     reg  [3:0]   hold_table;
     reg  [8:0]   hold_index;
     reg  [255:0] hold_data;
+    reg          hold_insert_delete;
     wire         hold_load;
 
     assign hold_load = header & head_execute & ~handshake_busy & (head_write | head_core_read);
@@ -233,6 +234,7 @@ module reg_ring (
     always @(posedge ring_clk) begin
         if (hold_load) begin
             hold_op <= head_op;
+            hold_insert_delete <= (head_op == OP_INSERT) | (head_op == OP_DELETE);
             hold_table <= head_table;
             hold_index <= in_data[8:0];
         end
@@ -387,14 +389,13 @@ module reg_ring (
     end
 
     // table request outputs
-    wire insert_delete;
-
-    assign insert_delete = (hold_op == OP_INSERT) | (hold_op == OP_DELETE);
-
+    // The INSERT and DELETE layout is selected by a register of its own, loaded with the opcode:
+    // decoded from hold_op, the select was the top's worst path into the key SRAMs' write data
+    // on r33's routed layout (-47.0 ps at SS against the crossing's bound of one clk_core period).
     assign tbl_op = hold_op;
     assign tbl_table = hold_table;
     assign tbl_index = hold_index;
-    assign tbl_data = insert_delete ? {185'd0, hold_data[66:64], hold_data[95:94], hold_data[93:92], hold_data[63:0]} : hold_data;
+    assign tbl_data = hold_insert_delete ? {185'd0, hold_data[66:64], hold_data[95:94], hold_data[93:92], hold_data[63:0]} : hold_data;
 
     // core side
     wire         index_held;

@@ -133,6 +133,7 @@ module replay_check (
 
     reg          window_pending;
     reg  [8:0]   window_index;
+    reg          ring_request;
     reg          ring_taken;
     reg          ring_pending;
     reg          ring_write;
@@ -306,6 +307,7 @@ module replay_check (
             rr_first <= 2'd0;
             window_pending <= 1'b0;
             window_index <= 9'd0;
+            ring_request <= 1'b0;
             ring_taken <= 1'b0;
             ring_pending <= 1'b0;
         end else begin
@@ -317,21 +319,23 @@ module replay_check (
             end else if (issue_window) begin
                 window_pending <= 1'b0;
             end
-            if (rc_tbl_ack)
-                ring_taken <= 1'b0;
-            else if (rc_tbl_valid)
-                ring_taken <= 1'b1;
+            ring_request <= rc_tbl_valid;
+            ring_taken <= ring_request;
             if (issue_ring)
                 ring_pending <= 1'b0;
-            else if (rc_tbl_valid & ~ring_taken)
+            else if (ring_request & ~ring_taken)
                 ring_pending <= 1'b1;
         end
     end
 
     // The ring request is copied here before it is used, so the held ring bus
-    // only loads these registers and never reaches the issue logic.
+    // only loads these registers and never reaches the issue logic. The request itself is
+    // registered first, and a request is taken on its rising edge: from reg_ring across the die
+    // to these registers' enables it missed setup by 70.4 ps at SS on r33's routed layout. The
+    // request falls the cycle after the acknowledge and stays low for several cycles before the
+    // next one, so ring_taken, which follows it a cycle later, never misses a request.
     always @(posedge clk) begin
-        if (rc_tbl_valid & ~ring_taken) begin
+        if (ring_request & ~ring_taken) begin
             ring_write <= (tbl_op == OP_WR_RPL);
             ring_index <= tbl_index;
             ring_data <= tbl_data[127:0];

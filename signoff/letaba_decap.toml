@@ -30,7 +30,7 @@ reason = "init_done falls at every rst_n and rises once the lookup clear has wri
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_ring.hold_data", "u_reg_ring.tbl_data", "u_reg_ring.tbl_index", "u_reg_ring.tbl_op", "u_reg_ring.tbl_table"]
+from = ["u_reg_ring.hold_data", "u_reg_ring.hold_insert_delete", "u_reg_ring.tbl_data", "u_reg_ring.tbl_index", "u_reg_ring.tbl_op", "u_reg_ring.tbl_table"]
 reason = "the holding registers are stable from the request until the acknowledge falls, and the core uses them only after the synchronised request"
 
 [[crossing]]
