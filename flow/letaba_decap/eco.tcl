@@ -1,16 +1,15 @@
-# Slow-corner hold, slew and clock slew on the top's routed layout, as in flow/eco.tcl, except for the route.
+# Slow-corner hold on the top's routed layout, as in flow/eco.tcl, except for the route.
 # The shared stage routes every net again from scratch, which would throw away the top's clock
 # routes of grt_clock and let the router push the clock nets into the north strip again (DR-23).
 # Here only the nets that the repair touches lose their wires. The incremental global route is
 # begun before the first edit, since begun after it the new nets got no guides (r13).
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/corners.tcl
-# Hold and slew are repaired at the slow corner. On r30's routed layout the clk_h tree had grown
-# 56 ps from the global route, and hold missed by 25.9 ps at SS (17.1 ps at FF) on the merger's
-# clk_core to clk_h paths, which the grt stage had left at +10.1 ps at SS; the slew misses at
-# sign-off were at SS too. Fast-corner hold is left to the threshold-voltage swaps of eco_hold,
-# since with both corners in one session clk_h carries the slow latency up to its divider at the
-# fast corner as well (flow/corners.tcl).
+# Hold is repaired at the slow corner. On r30's routed layout the clk_h tree had grown 56 ps
+# from the global route, and hold missed by 25.9 ps at SS (17.1 ps at FF) on the merger's
+# clk_core to clk_h paths, which the grt stage had left at +10.1 ps at SS. Fast-corner hold is
+# left to the threshold-voltage swaps of eco_hold, since with both corners in one session clk_h
+# carries the slow latency up to its divider at the fast corner as well (flow/corners.tcl).
 set corners {slow}
 
 load_corners eco_setup
@@ -50,78 +49,10 @@ routing_layers
 if {![grt::have_routes]} { flow_fail "no global route in eco_setup.odb" }
 global_route -start_incremental
 
-# Clock pins whose slew at SS is over 70 ps: signoff's limit is 60 ps at TT, and r30's seven
-# misses there (77.9 ps) were merger registers on a branch of the clk_h tree that the tree
-# builder had spread over 110 um of the fence. The far half of such a net's sinks, by distance
-# from its driver, gets a clock buffer of its own at their centre, and a net with one load a
-# repeater halfway.
-proc far_half {net} {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} { return {} }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-  }
-  if {![llength $loads]} { return {} }
-  # a single load gets a repeater halfway along the net
-  if {[llength $loads] == 1} {
-    lassign [lindex $loads 0] distance x y pin
-    return [list [list $pin] [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}] 1]
-  }
-  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] / 1000.0}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] / 1000.0}]
-  return [list [lmap load $far { lindex $load 3 }] $x $y [llength $loads]]
-}
-set clock_slew_limit 70
-set clock_nets {}
-foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $clock_slew_limit} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [lsearch -exact $clock_nets [get_full_name $net]] < 0} { lappend clock_nets [get_full_name $net] }
-}
-if {[llength $clock_nets] > 50} { flow_fail "[llength $clock_nets] clock nets over $clock_slew_limit ps of slew: the limit is set wrongly" }
-set index 0
-foreach name $clock_nets {
-  set split [far_half [get_nets $name]]
-  if {![llength $split]} { puts "eco: clock net $name has no single driver, not split"; continue }
-  lassign $split pins x y count
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_$index -net_name eco_clock_net_$index
-  puts "eco: clock net $name split, [llength $pins] of $count sinks behind a buffer at $x $y"
-  incr index
-}
-foreach net [$block getNets] { if {[string match eco_clock_net_* [$net getName]]} { $net setSigType CLOCK } }
-
-# slew within 20 ps of the kit's limit at SS
-set slew_limit 300
-set_max_transition $slew_limit [current_design]
-set text [capture { report_check_types -max_slew -violators }]
-set_max_transition 320 [current_design]
-set split_nets {}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {[llength $net] && [lsearch -exact $split_nets [get_full_name $net]] < 0} { lappend split_nets [get_full_name $net] }
-}
-# The bound catches a wrong limit, not a count to split: r26's global route read 22 nets over it
-# at FF, most of them scan-enable leaves of the top-level port registers, and sign-off read 396
-# pins over 320 ps at SS on r30's layout.
-if {[llength $split_nets] > 400} { flow_fail "[llength $split_nets] nets near the slew limit: the limit is set wrongly" }
-foreach name $split_nets {
-  set split [far_half [get_nets $name]]
-  if {![llength $split]} { puts "eco: $name has no single driver, not split"; continue }
-  lassign $split pins x y count
-  set index [lsearch -exact $split_nets $name]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pins \
-    -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-  puts "eco: $name split, [llength $pins] of $count loads behind a buffer at $x $y"
-}
-
+# Nets near the slew limit and slow clock leaves are not split here. On r33 a buffer for the far
+# half of each such net's loads (and a repeater on single loads) took the key unit's answer path
+# from -70.4 to -311.4 ps at SS, and buffers on two clock leaves took clk_core's insertion from
+# 576.1 to 623.4 ps; slew is left to the threshold-voltage swaps of eco_setup and eco_slew.
 repair_timing -hold -hold_margin 5 -verbose
 set added {}
 foreach inst [$block getInsts] {
