@@ -126,8 +126,10 @@ set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 # scan ports, each against the clock of its chain, so that the ring chain's ports meet no bound
 # between clocks in func; before the chains are stitched, against clk_core
 # A quarter of the period lies outside each scan port. The rest must carry the wire from the
-# west edge to the scan pins of the far partition, about 400 um, where half the period fell
-# 168 ps short on the first tree (r10).
+# port to its chain's first or last register. With every scan port on the west edge, the chains
+# of the far partition needed about 400 um of wire, and half the period fell 168 ps short on the
+# first tree (r10); the ports of chains 16 to 31 now sit on the east edge (the specification's
+# Floorplan, pins), beside u_port2 and u_port3.
 # In shift the tester drives and reads each chain with the clock that shifts it, which is found
 # from the flop (or partition) that the scan port meets through its buffers. A flop behind a clock
 # gate whose enable is held shows no clock in OpenSTA, and its scan_out takes the clock of the

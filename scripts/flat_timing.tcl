@@ -59,31 +59,51 @@ proc check_parasitics {} {
   if {$missing || $partial} { miss "$missing loaded drivers without parasitics, $partial partly annotated" }
 }
 
-# Scan chains that enter a partition. At the top a partition is one cell, whose timing model has
-# clk_core as its only clock pin. Flat, the top's chain_clock meets the partition's hierarchical
-# pins and filters them on is_clock, which crashes OpenSTA 3.1 (a segmentation fault on any
-# hierarchical pin). Such a chain takes the clock of the partition's clk_core pin, as at the top,
-# and every other chain is left to the top's procedure.
+# Scan chains that enter a partition. Flat, the top's chain_clock meets the partition's
+# hierarchical pins and filters them on is_clock, which crashes OpenSTA 3.1 (a segmentation fault
+# on any hierarchical pin). Here the trace goes on through the partition's pin to the first
+# register inside, as the partition's own constraints trace their scan ports: a chain whose first
+# register is in a clk_q domain shifts on scan_clk, and the tester times it against scan_clk.
+# (At the top alone the partition's timing view has clk_core as its only clock pin, so the top's
+# constraints time every partition chain against clk_core; flat, that read -469.3 ps in shift on
+# r30's layout, the chains' scan_in timed against clk_core into registers clocked by scan_clk.)
+# A register that shows no clock (behind a clock gate whose enable is held) gives "", and the
+# caller takes the clock of the chain's scan_in, as at the top. Every other chain is left to the
+# top's procedure.
 proc flat_chain_clock {port} {
   set input [expr {[get_property $port direction] eq "input"}]
+  set side [expr {$input ? "input" : "output"}]
+  set back [expr {$input ? "output" : "input"}]
   set net [get_nets -quiet [get_full_name $port]]
-  for {set depth 0} {[llength $net] && $depth < 12} {incr depth} {
-    set pins [get_pins -quiet -of_objects $net -filter "direction == [expr {$input ? "input" : "output"}]"]
+  set inside 0
+  for {set depth 0} {[llength $net] && $depth < 16} {incr depth} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+      # inside a partition the net's own hierarchical pin is its port, not a load
+      if {$inside && [get_property $pin is_hierarchical]} continue
+      lappend pins $pin
+    }
     if {[llength $pins] != 1} break
-    set cell [get_cells -of_objects $pins]
-    if {[get_property $pins is_hierarchical]} {
+    set pin [lindex $pins 0]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_hierarchical]} {
       if {[get_property $cell ref_name] ne "letaba_port"} { error "scan port [get_full_name $port] enters [get_full_name $cell], no partition" }
-      set clocks {}
-      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/clk_core]]] {
-        if {![get_property $pin is_hierarchical]} { lappend clocks {*}[get_property $pin clocks] }
-      }
+      set net [get_nets -quiet [get_full_name $pin]]
+      if {![llength $net]} { error "scan port [get_full_name $port]: no net inside [get_full_name $pin]" }
+      set inside 1
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin]} {
+      if {!$inside} break
+      set clocks [get_property [lindex $clock_pin 0] clocks]
       return [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : ""}]
     }
-    if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]]} break
-    set next [get_pins -quiet -of_objects $cell -filter "direction == [expr {$input ? "output" : "input"}]"]
+    set next [get_pins -quiet -of_objects $cell -filter "direction == $back"]
     if {[llength $next] != 1} break
     set net [get_nets -of_objects $next]
   }
+  if {$inside} { error "scan port [get_full_name $port]: no register found inside its partition" }
   return [::top_chain_clock $port]
 }
 
