@@ -356,3 +356,33 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - 0
      - 111.024 x 111.240
+   * - r33
+     - letaba_decap
+     - 8658a5e, 7e11679 from the ECO on
+     - synthesis to GDS by ``make``, then the whole sign-off run, cut off by a machine stop before drc, mutants, levels and goals reported; runs/r33_r35_registered_selects.rst
+     - -70.4 final (sign-off)
+     -
+     - +5.5 at SS, -0.1 at FF (sign-off)
+     - none
+     - 36,642 after iteration 0, 0 after iteration 12; routing and LVS PASS at sign-off
+     - 445.8 x 253.8 die, 58,700 top cells and 12 macros
+   * - r34
+     - letaba_port
+     - 8658a5e
+     - whole sign-off run of the partition on r33's RTL: SIGNOFF PASS, 26 checks
+     - +0.8 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     -
+     - 0
+     - 111.024 x 111.240
+   * - r35
+     - letaba_decap
+     - 44c14b1 (trial branch, merged in ffdf59f)
+     - synthesis to detailed route; the machine stopped in iteration 15 and the build was lost; runs/r33_r35_registered_selects.rst
+     - +70.0 placed, -32.8 after repair on the global route
+     -
+     - +10.1 after the tree
+     - none
+     - 44,856 after iteration 0, 38 after iteration 14
+     - 445.8 x 253.8 die, 43,276 synthesized top cells

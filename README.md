@@ -8,7 +8,7 @@ The picture is the top after placement (run r30, 445.8 x 253.8 um), with the fou
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off (run r16), on the outline that puts its pins on the top's routing tracks (DR-24). The top `letaba_decap` now goes from synthesis to GDS by `make` (run r30; flow of d88b486 and 967c222, RTL of ad492c2), and sign-off reported on it in both modes, run group by group (partial runs, so no verdict; runs/r29_r30_merger_cones.rst). The merger's fence now takes the merger's unnamed combinational cells by connectivity, and with it the detailed route left 358 violations after its iterations 0 to 8 (r26: 6,633), none of them along the fence; they sit at the two mouths of the logic column between the first key bank's SRAMs (runs/r30_route_drc.png). With the bound raised to 30 iterations a trial on the same database routed clean in iteration 22 (r31), and the flow's bound is now 30; the top's GDS and sign-off below are still r30's. Sign-off on r30's final layout passes corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW at TT), IR (1.47%), size, structure, equiv, rtl, crossings (with the top's new `[[crossing]]` entries), design, bench, coverage, mutants and gate simulation (20 of 20, the divider test included). It fails slack (setup -69.6 ps at SS from the key unit's answer select into the ring's read buffer; hold -25.9 ps at SS and -17.1 ps at FF on the merger's clk_core to clk_h paths), electrical (396 pins over the slew limit at SS), clocks (clock slew 77.9 ps at TT on seven merger clock pins, against 60 ps), routing and LVS (the router's violations, 50 shorts) and record (no whole top run yet). Sign-off's levels check, which failed because the partition's last whole run predated top-level RTL changes that the shared bench compiles, passes since the partition's whole run was repeated on the current RTL (r32, SIGNOFF PASS). Its placement check gives no verdict, since OpenROAD's check_placement stops with a range error on the top; scripts/check_legal.tcl stands in and passes on r30 (signoff/pending, 'tool:'). DRC (on 234 of the die's 1,170 windows, which the check samples) fails only where the router left violations: 35 markers in seven M4, M5, V4 and V5 rules at x 200 to 207 um.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` went from synthesis to GDS by `make` with a clean detailed route in r33 (RTL of 8658a5e, 12 router iterations), and sign-off on that GDS passed routing and LVS for the first time; its whole run was cut off by a machine stop before drc, mutants, levels and goals reported (runs/r33_r35_registered_selects.rst). It failed slack (setup -70.4 ps at SS on four select paths, hold -0.1 ps at FF), electrical (240 pins over the slew limit at SS, one capacitance pin) and clocks, and passed lock, size, structure, design, bench, crossings, coverage, grid, equiv, LVS, parasitics, corners, macros, gate simulation (20 of 20), exceptions, constrained, sdc, power, IR and routing; placement gives no verdict ('tool:' row). The four select paths are registered in the RTL of ffdf59f (r35). r36 builds both levels again on it: the top's signal nets routed globally without overflow after 26 extra iterations (r33: 12), with -32.8 ps at SS on one SRAM read path after repair, and its detailed route had not ended when this state was committed (runs/r36_rebuild.rst), so the top's GDS, ECO and sign-off on the current RTL are still to come. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -16,8 +16,8 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | coverage, both levels (in CI) | top 99.6% of lines and 99.3% of branches, partition 99.4% and 99.0% | 76a7794 |
 | mutants, both levels (in CI) | pass: partition 29 of 30 and 18 of 20 in control logic, top 30 of 30 and 19 of 20; of the four survivors three are killed by unit benches that the check does not run, one has no legal killing test (Open items) | signoff --only mutants on the RTL of 7aeea4e |
 | Murphi models (`make model`) | pass, 4.8 M and 3.9 M states | 2184479 |
-| partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +0.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop among them, on the outline of DR-24 (111.024 x 111.240 um); r13 passed on the outline of the RTL freeze (setup +20.8 ps) | r16, flow of 9aa1c97 on the RTL of fadc536; r13; whole run repeated on the RTL of ad492c2 (r32, SIGNOFF PASS, 27 checks) |
-| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS; PASS (not run again on r16's netlist) | r13 netlist |
+| partition, routed and signed off | SIGNOFF PASS, 26 checks: slack in both modes at SS, TT and FF (setup +0.8 ps, hold +0.2 ps), electrical, clocks, DRC, LVS, gate simulation, IR drop (0.28%) among them, on the outline of DR-24 (111.024 x 111.240 um); r13 passed on the outline of the RTL freeze (setup +20.8 ps) | r36 (rebuilt from synthesis on the RTL of ffdf59f and the flow of 2746875; the same layout and figures as r16), r16, r13 |
+| partition scan shift, four-state and divider phase simulations | 8 of 8 chains on the routed netlist; PASS (2,026 cycles, no unknown control output after reset); PASS (11,465 checks) | r36 netlist and RTL of ffdf59f |
 | partition's earlier routes | r09 and r12 ended SIGNOFF OPEN (FF hold in shift, tie and scan enable slews), closed in r12 and r13 | r09, r12 |
 | top floorplan for routability | the centre of the SRAM row lacked horizontal tracks (r10); trials went from 52,915 to 2,810 overflowing tracks after four iterations, and the full run routed globally with no overflow after 15 congestion iterations (DR-22) | r14, d4ded06 |
 | top clock tree and hold repair | on estimated wires clk_core 602.4 ps insertion at the top's registers (mean 515.1 ps), partition pins at 249.0 ps on their own trunk, clk_h mean 559.5 ps; setup +20.9 ps and hold +9.6 ps at SS, FF hold -4.2 ps after repair | r15 (stages of cbb86d3 on r14's placement) |
@@ -32,13 +32,15 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top detailed route on r26 | 57,627 violations after iteration 0 and 6,633 after iteration 8 (r21: 78,665 and 19,541), none in the channel; they lie in two bands above the key banks, along the SRAM row's top edge and just below the merger's fence, where the merger's unnamed combinational cells, which its fence does not take, pack the rows along its edge (runs/r26_route_drc.png) | r26, b803dde |
 | top with the merger's fence by connectivity (r29, r30) | 5,186 unnamed cells join the fence and every cell made inside it joins before each legalization; r30 placed +0.8 ps with 130 cells in the rows below the fence (r26: 1,826), +17.3 ps and +10.1 ps at SS after repair on the global route; detailed route 39,146 violations after iteration 0 and 358 after iteration 8, in 53 min | r29, r30, d88b486 |
 | top GDS and sign-off | r28 (trial, r26's route without the ECO stages): sign-off by groups, now superseded. r30 from synthesis by `make final-top`: final layout with 358 router violations, flow's report setup -71.1 ps and hold -25.9 ps at SS, hold -17.1 ps at FF. Sign-off by groups in both modes: PASS corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW), IR (1.47%), size, structure, equiv, rtl, crossings, design, bench, coverage, mutants, gatesim (20 of 20); FAIL slack (setup -69.6 ps, hold -25.9 ps at SS), electrical (396 slew pins), clocks (clock slew 77.9 ps at TT), routing (25 of its 29 items), LVS (50 shorts), record; levels passes after r32; placement no verdict (tool; own check passes); DRC 35 markers in 7 rules, all at the router's violations (234 of 1,170 windows sampled) | r28; r30 |
-| top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing fails to run, since OpenSTA crashes (segmentation fault) while reading the top's constraints on the flat netlist, in every mode and corner | r30 |
+| top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing crashed OpenSTA (segmentation fault) in the top's constraints until f9f922f; since then it runs on r30's sign-off output in both modes at SS and FF (func SS: setup -69.6 ps, hold -25.9 ps, as at the top alone). In shift it read -469.3 ps at SS, the partition chains' scan_in being timed against clk_core into registers on scan_clk; 2746875 traces those chains to their first register inside the partition, and has not been run yet, since no sign-off output of a top exists in this build | r30, f9f922f, 2746875 |
+| top on a clean route (r33) | placed +50.1 ps; after the tree +22.4 ps and hold +10.0 ps, clk_core insertion 544.1 ps; +29.2 ps after repair on the global route; detailed route clean after iteration 12 (36 min, 12 threads); routed -95.7 ps, -70.4 ps after the SLVT swaps; slow-corner hold ECO 79 buffers, router clean after 7 iterations; final setup -70.4 ps and hold +5.5 ps at SS, FF hold -0.1 ps; 58,700 top cells and 12 macros. Sign-off (whole run cut off): routing and LVS PASS; slack, electrical and clocks FAIL (figures above); scan shift 40 of 40 chains on its final netlist; floorplan check passes on its placement | r33, 8658a5e, 7e11679 |
+| top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856, 13,173 and 10,960 violations after iterations 0 to 2, still running at this commit | r35, r36, ffdf59f |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test. Two have been made since. 707ceeb merges the ring table answers in `reg_ring` with an OR, the replay unit gating its answer with its own acknowledge, because the select from that acknowledge fanned out across the die to the 256-bit read buffer and was the top's worst setup path on r20's global route (-188.5 ps at SS, 132 of 309 failing endpoints). ad492c2 makes the key and lookup units gate their answers the same way, because the key unit's acknowledge then led the top's worst setup path on r26's routed layout (r28, -84.6 ps at SS on 229 endpoints). The partition's RTL is unchanged.
+RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536. The top's last changes each came from a report of the top's layout: the replay write bank decoded a stage early (c1e2244, a -11.9 ps placement path) and one incrementer per counter (7aeea4e, a -37.7 ps path after the tree). Any later RTL change needs a reason from a report, a review or a failing test. Two have been made since in the top's RTL. 707ceeb merges the ring table answers in `reg_ring` with an OR, the replay unit gating its answer with its own acknowledge, because the select from that acknowledge fanned out across the die to the 256-bit read buffer and was the top's worst setup path on r20's global route (-188.5 ps at SS, 132 of 309 failing endpoints). ad492c2 makes the key and lookup units gate their answers the same way, because the key unit's acknowledge then led the top's worst setup path on r26's routed layout (r28, -84.6 ps at SS on 229 endpoints). Three more followed, each from a top sign-off report. 8658a5e registers the key unit's ring answer beside its SRAMs, because the table and bank select fanned out to the 1,024 select inputs along the SRAM row and then crossed the die to the ring's read buffer in one cycle (r30, -69.6 ps at SS). 44c14b1 (merged in ffdf59f) registers the INSERT and DELETE layout select in `reg_ring`, makes the key unit's beat and answer selects one-hot registers loaded a cycle ahead, and registers the replay unit's ring request, because these four selects led the four setup groups left on r33's final layout (-47.0, -38.5, -32.3 and -70.4 ps at SS). All three are in the top's RTL; the partition's RTL has not changed since fadc536, and its whole sign-off run is repeated with each top change, since sign-off's levels check compares the RTL that the shared bench compiles.
 
 The outlines follow from the placed partition at 58% utilization (`make outline`, flow/outline.tcl). At RTL freeze that gave a partition of 110.862 x 111.240 um and a die of 444.528 x 222.480 um, with the four partitions abutting along the south edge, the 84 um SRAM row above them and channels of 11.34 um. The top's global route then showed the north strip too narrow, so the die grows north by 30.24 um (DR-22). The top's detailed router then found the partitions' M5 pins and the SRAMs' M4 pins off its tracks, so the partition's width and the partitions' origin are whole multiples of 0.432 um and the SRAM row starts on a multiple of 2.16 um, with the port strip 1.08 um taller (DR-24): partition 111.024 x 111.240 um, die 445.824 x 253.800 um (aspect 1.76), channel 11.34 um and north strip 41.82 um. `OUTLINE_CELLS=7013.8 make outline` repeats the derivation with the cell area of the RTL freeze. The derivation is in the specification (Floorplan, Size), runs/r04_r05_outline_and_top_closure.rst, runs/r14_top_floorplan.rst and runs/r15_top_route.rst.
 
@@ -49,20 +51,20 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | +0.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r16 |
-| clk_core period, top | 888.888 ps | +20.2 ps after the tree on estimated wires, +17.3 ps after repair on global-route parasitics; sign-off on the final layout, which still has router violations: setup -69.6 ps at SS (111 endpoints), hold -25.9 ps at SS and -17.1 ps at FF, output setup -66.0 ps on four `scan_out` ports | r30 |
+| clk_core period, top | 888.888 ps | r36: +24.2 ps after the tree on estimated wires, -32.8 ps after repair on global-route parasitics (one path). r33 sign-off on its final layout (clean route): setup -70.4 ps at SS, +41.3 ps at TT, +111.7 ps at FF; hold +5.5 ps at SS, +3.1 ps at TT, -0.1 ps at FF | r36, r33 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
-| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat figure not measured | r16, r15 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 542.9 ps clk_core and 595.7 ps clk_h on the routed layout (r30, flow's extraction) | r16, r30 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -29.0 ps, clk_h to clk_core -152.4 ps on the four `pin_out_ready` registers (miss), on the routed layout | r16, r30 |
+| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat over both levels, clk_core's registers 341.7 ps apart at SS (r30's sign-off output, f9f922f; miss) | r16, r15, r30 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 576.1 ps clk_core and 607.8 ps clk_h on r33's routed layout (flow's extraction); flat, over both levels, clk_core 608.5 ps at SS with 341.7 ps between its earliest and latest register (r30's sign-off output, f9f922f) | r16, r33, r30 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -29.0 ps, clk_h to clk_core -152.4 ps on the four `pin_out_ready` registers (miss), on r30's routed layout; flat on r30's sign-off output: clk_core to clk_h 94.5 ps and clk_h to clk_core -76.7 ps (both miss) | r16, r30 |
 | port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r16). Top: the worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT and 24.3 ps at FF (sign-off's clocks check on the routed layout) | r16, r30 |
 | SLVT share | 25% of cells | partition 0.7%, top 3.8%, 1.4% of all 273,229 cells (scripts/own_checks.sh on the sign-off output) | r30, r32 |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 |
 | top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check (r16); top 1.38% on VDD and 1.47% on VSS at sign-off | r16, r30 |
-| placed cells | about 120,000 | about 264,000 with repair buffers (4 x 51,000 + 59,341 at the top after its global-route stages), open | r12, r30 |
+| placed cells | about 120,000 | about 272,600: 4 x 53,472 in the partition (sign-off's count, r36) and 58,700 at the top (r33, taps and fill left out), open | r36, r33 |
 
 ## Open items
 
@@ -79,14 +81,14 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's detailed route reached zero only in a trial: r30's route stage left 358 violations after its iterations 0 to 8 (53 min at 12 threads, the last five about 2 minutes each). They sit at the two mouths of the 16 um logic column between `u_key_dist.u_key_ram0` and `u_context_ram0`, in the channel below it and along the SRAM row's top edge (runs/r30_route_drc.png). A trial with the bound raised to 30 iterations (r31) reached zero in iteration 22, and the bound is now 30 (Makefile), which the next top run takes; its ECO, timing and sign-off are not yet run. The top's ECO stage adds no cells on a route with violations, since its router pass reworked every one of them on r26 (6,633 to 19,703), so r30's hold is left to threshold-voltage swaps.
-* Top setup at sign-off: -69.6 ps at SS on 111 endpoints, from `u_key_dist.ring_table` through the key unit's 256-bit answer select, across the die, into `u_reg_ring.read_buffer`. The read buffer's gated clock also arrives about 165 ps before the launching register's. A register stage on the key unit's answer, or a branch of the tree for the read buffer's clock gate level with the registers, is the next change; both need a rebuild of the top.
-* Top hold at sign-off: -25.9 ps at SS (149 endpoints) and -17.1 ps at FF (376), on the merger's clk_core to clk_h paths. The clk_h tree grew by 56 ps from the global to the detailed route (mean 530.6 to 581.2 ps) against 19 ps for clk_core. The fast-corner swap stage stops at the first path with no slower flavour left.
-* The slow-corner ECO stage (flow/eco_setup.tcl) ends at the first path that it cannot improve (r30: 10 cells swapped on one path), and finds cells by their timing names, which misses names with brackets. It is shared with the partition, whose stage checksums a change would alter.
-* Electrical at sign-off: 396 pins over the 0.32 ns slew limit at SS on r30 (927 on r28), worst 0.568 ns; one output 0.5 fF over its capacitance limit. Clocks: the clock slew reaches 77.9 ps at TT on seven merger clock pins inside the fence, against 60 ps.
+* The top on the current RTL (ffdf59f): r36's detailed route, ECO, GDS and whole sign-off run are still to come. Its signal nets needed 26 extra congestion iterations of the global router (42 min, r33: 12), and its detailed router removed violations more slowly than r33's (10,960 left after iteration 2, against 6,034).
+* Top setup at sign-off on r33: -70.4 ps at SS, in four groups that each carry a select across a long wire in one cycle: `u_reg_ring.rc_tbl_valid` into the replay unit's ring write (-70.4 ps), the INSERT and DELETE decode into the key SRAMs' write data (-47.0 ps), the key unit's table and bank select into its answer register (-38.5 ps) and its bank select into `key_data` (-32.3 ps). ffdf59f registers each select; r36's global route shows one path left, an SRAM read into its wrapper's register (-32.8 ps).
+* Top hold at sign-off on r33: +5.5 ps at SS, +3.1 ps at TT and -0.1 ps at FF, where the fast-corner swap stage had stopped at the first path with no slower flavour left. Since 2746875 that stage and the slow-corner SLVT stage take every failing endpoint each round, and find cells through the timer's own objects, so that names with brackets are found too; at the partition (r36) neither had more to do than before, and the top has not yet run them.
+* Electrical at sign-off on r33: 240 pins over the 0.32 ns slew limit at SS and one capacitance pin (r30: 396 and one). Clocks failed two items on r33; the build that held their report was lost with the machine, so the items are not named here (r30: the clock slew 77.9 ps at TT on seven merger clock pins inside the fence, against 60 ps).
 * The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -152.4 ps on r30's routed layout; clk_core to clk_h reads -29.0 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
-* Sign-off's record check needs a whole top run with `--record`; r30 was signed off by groups.
-* About 264,000 placed cells against about 120,000 (r30: 59,341 at the top after its global-route stages, 3,567 of them hold buffers).
+* Sign-off's record check needs a whole top run with `--record`: r30 was signed off by groups, and r33's whole run was cut off.
+* Flat timing in shift read -469.3 ps at SS on r30, where the partition chains' scan_in ports were timed against clk_core into registers on scan_clk. 2746875 traces each such chain to its first register inside the partition and takes that register's clock; it has not run, since this build holds no top sign-off output yet.
+* About 272,600 placed cells against about 120,000 (4 x 53,472 in the partition, 58,700 at the top in r33).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
