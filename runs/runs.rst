@@ -386,3 +386,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - none
      - 44,856 after iteration 0, 38 after iteration 14
      - 445.8 x 253.8 die, 43,276 synthesized top cells
+   * - r36
+     - letaba_port
+     - ffdf59f, 2746875
+     - rebuilt from synthesis by ``make handoff`` (the build folder was lost); whole sign-off run: SIGNOFF PASS, 26 checks; runs/r36_rebuild.rst
+     - +0.8 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - none
+     - 0
+     - 111.024 x 111.240, 53,472 placed cells
+   * - r36
+     - letaba_decap
+     - ffdf59f, 2746875
+     - rebuilt from synthesis by ``make handoff``; the detailed route ended with the session in iteration 12; runs/r36_rebuild.rst
+     - +70.0 placed, +24.2 after the tree, -32.8 after repair on the global route
+     - -32.8 after repair
+     - +10.1 after the tree, +4.9 at FF after the global-route hold stages
+     - none after 26 extra iterations (42 min)
+     - 44,856 after iteration 0, 222 after iteration 11
+     - 445.8 x 253.8 die, 43,276 synthesized top cells

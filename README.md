@@ -4,11 +4,11 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after placement](runs/letaba_decap_place.png)
 
-The picture is the top after placement (run r30, 445.8 x 253.8 um), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after placement (run r36, 445.8 x 253.8 um, made by scripts/layout_image.py), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` went from synthesis to GDS by `make` with a clean detailed route in r33 (RTL of 8658a5e, 12 router iterations), and sign-off on that GDS passed routing and LVS for the first time; its whole run was cut off by a machine stop before drc, mutants, levels and goals reported (runs/r33_r35_registered_selects.rst). It failed slack (setup -70.4 ps at SS on four select paths, hold -0.1 ps at FF), electrical (240 pins over the slew limit at SS, one capacitance pin) and clocks, and passed lock, size, structure, design, bench, crossings, coverage, grid, equiv, LVS, parasitics, corners, macros, gate simulation (20 of 20), exceptions, constrained, sdc, power, IR and routing; placement gives no verdict ('tool:' row). The four select paths are registered in the RTL of ffdf59f (r35). r36 builds both levels again on it: the top's signal nets routed globally without overflow after 26 extra iterations (r33: 12), with -32.8 ps at SS on one SRAM read path after repair, and its detailed route had not ended when this state was committed (runs/r36_rebuild.rst), so the top's GDS, ECO and sign-off on the current RTL are still to come. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` went from synthesis to GDS by `make` with a clean detailed route in r33 (RTL of 8658a5e, 12 router iterations), and sign-off on that GDS passed routing and LVS for the first time; its whole run was cut off by a machine stop before drc, mutants, levels and goals reported (runs/r33_r35_registered_selects.rst). It failed slack (setup -70.4 ps at SS on four select paths, hold -0.1 ps at FF), electrical (240 pins over the slew limit at SS, one capacitance pin) and clocks, and passed lock, size, structure, design, bench, crossings, coverage, grid, equiv, LVS, parasitics, corners, macros, gate simulation (20 of 20), exceptions, constrained, sdc, power, IR and routing; placement gives no verdict ('tool:' row). The four select paths are registered in the RTL of ffdf59f (r35). r36 builds both levels again on it: the top's signal nets routed globally without overflow after 26 extra iterations (r33: 12), with -32.8 ps at SS on one SRAM read path after repair, and its detailed route was at 222 violations after iteration 11 when this state was committed, more than three times slower than r33's (runs/r36_rebuild.rst), so the top's GDS, ECO and sign-off on the current RTL are still to come. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -34,7 +34,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top GDS and sign-off | r28 (trial, r26's route without the ECO stages): sign-off by groups, now superseded. r30 from synthesis by `make final-top`: final layout with 358 router violations, flow's report setup -71.1 ps and hold -25.9 ps at SS, hold -17.1 ps at FF. Sign-off by groups in both modes: PASS corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW), IR (1.47%), size, structure, equiv, rtl, crossings, design, bench, coverage, mutants, gatesim (20 of 20); FAIL slack (setup -69.6 ps, hold -25.9 ps at SS), electrical (396 slew pins), clocks (clock slew 77.9 ps at TT), routing (25 of its 29 items), LVS (50 shorts), record; levels passes after r32; placement no verdict (tool; own check passes); DRC 35 markers in 7 rules, all at the router's violations (234 of 1,170 windows sampled) | r28; r30 |
 | top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing crashed OpenSTA (segmentation fault) in the top's constraints until f9f922f; since then it runs on r30's sign-off output in both modes at SS and FF (func SS: setup -69.6 ps, hold -25.9 ps, as at the top alone). In shift it read -469.3 ps at SS, the partition chains' scan_in being timed against clk_core into registers on scan_clk; 2746875 traces those chains to their first register inside the partition, and has not been run yet, since no sign-off output of a top exists in this build | r30, f9f922f, 2746875 |
 | top on a clean route (r33) | placed +50.1 ps; after the tree +22.4 ps and hold +10.0 ps, clk_core insertion 544.1 ps; +29.2 ps after repair on the global route; detailed route clean after iteration 12 (36 min, 12 threads); routed -95.7 ps, -70.4 ps after the SLVT swaps; slow-corner hold ECO 79 buffers, router clean after 7 iterations; final setup -70.4 ps and hold +5.5 ps at SS, FF hold -0.1 ps; 58,700 top cells and 12 macros. Sign-off (whole run cut off): routing and LVS PASS; slack, electrical and clocks FAIL (figures above); scan shift 40 of 40 chains on its final netlist; floorplan check passes on its placement | r33, 8658a5e, 7e11679 |
-| top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856, 13,173 and 10,960 violations after iterations 0 to 2, still running at this commit | r35, r36, ffdf59f |
+| top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), ended with the session in iteration 12 | r35, r36, ffdf59f |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
@@ -81,7 +81,7 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top on the current RTL (ffdf59f): r36's detailed route, ECO, GDS and whole sign-off run are still to come. Its signal nets needed 26 extra congestion iterations of the global router (42 min, r33: 12), and its detailed router removed violations more slowly than r33's (10,960 left after iteration 2, against 6,034).
+* The top on the current RTL (ffdf59f): r36's detailed route, ECO, GDS and whole sign-off run are still to come. Its signal nets needed 26 extra congestion iterations of the global router (42 min, r33: 12), and its detailed router removed violations more slowly than r33's (222 left after iteration 11 in about 1 h 50 min, against none after iteration 12 in 36 min). Where the registered selects' wires crowd the route is not yet read from r36's reports.
 * Top setup at sign-off on r33: -70.4 ps at SS, in four groups that each carry a select across a long wire in one cycle: `u_reg_ring.rc_tbl_valid` into the replay unit's ring write (-70.4 ps), the INSERT and DELETE decode into the key SRAMs' write data (-47.0 ps), the key unit's table and bank select into its answer register (-38.5 ps) and its bank select into `key_data` (-32.3 ps). ffdf59f registers each select; r36's global route shows one path left, an SRAM read into its wrapper's register (-32.8 ps).
 * Top hold at sign-off on r33: +5.5 ps at SS, +3.1 ps at TT and -0.1 ps at FF, where the fast-corner swap stage had stopped at the first path with no slower flavour left. Since 2746875 that stage and the slow-corner SLVT stage take every failing endpoint each round, and find cells through the timer's own objects, so that names with brackets are found too; at the partition (r36) neither had more to do than before, and the top has not yet run them.
 * Electrical at sign-off on r33: 240 pins over the 0.32 ns slew limit at SS and one capacitance pin (r30: 396 and one). Clocks failed two items on r33; the build that held their report was lost with the machine, so the items are not named here (r30: the clock slew 77.9 ps at TT on seven merger clock pins inside the fence, against 60 ps).
