@@ -37,7 +37,7 @@ Top
      - -32.8 ps on one path (SRAM ``u_context_ram1`` into its wrapper's register ``ctx_rdata1[200]``), hold +10.5 ps; FF hold +4.9 ps after the global-route hold stages
      - +29.2 ps, hold +10.0 ps
    * - detailed route (12 threads)
-     - 44,856, 13,173, 10,960, 3,419, 2,100, 1,540, 1,275, 1,057, 725, 611, 255 and 222 violations after iterations 0 to 11 (r35's sequence to iteration 11, the build repeating it), in about 1 h 50 min with a clean clone's CI run beside it for the last hour; iteration 12 was running when this state was committed, and the run ended with the session
+     - 44,856, 13,173, 10,960, 3,419, 2,100, 1,540, 1,275, 1,057, 725, 611, 255 and 222 violations after iterations 0 to 11 (r35's sequence to iteration 11, the build repeating it), in about 1 h 50 min with a clean clone's CI run beside it for the last hour; iteration 12 was running when this state was committed, and the run was stopped there
      - clean after iteration 12 (36 min)
 
 The top's detailed route took more than three times r33's time for the same iterations, and its global route needed 26 extra congestion iterations against 12. The registered selects add few cells (43,276 against 44,079), so the difference most likely lies in where their wires run; which wires crowd the route has not been read from r36's congestion report and route markers, and that is the next step before the route is repeated.

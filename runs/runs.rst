@@ -399,7 +399,7 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r36
      - letaba_decap
      - ffdf59f, 2746875
-     - rebuilt from synthesis by ``make handoff``; the detailed route ended with the session in iteration 12; runs/r36_rebuild.rst
+     - rebuilt from synthesis by ``make handoff``; the detailed route stopped in iteration 12; runs/r36_rebuild.rst
      - +70.0 placed, +24.2 after the tree, -32.8 after repair on the global route
      - -32.8 after repair
      - +10.1 after the tree, +4.9 at FF after the global-route hold stages

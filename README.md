@@ -34,7 +34,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top GDS and sign-off | r28 (trial, r26's route without the ECO stages): sign-off by groups, now superseded. r30 from synthesis by `make final-top`: final layout with 358 router violations, flow's report setup -71.1 ps and hold -25.9 ps at SS, hold -17.1 ps at FF. Sign-off by groups in both modes: PASS corners, parasitics, sdc, constrained, exceptions, grid, macros, power (171.4 mW), IR (1.47%), size, structure, equiv, rtl, crossings, design, bench, coverage, mutants, gatesim (20 of 20); FAIL slack (setup -69.6 ps, hold -25.9 ps at SS), electrical (396 slew pins), clocks (clock slew 77.9 ps at TT), routing (25 of its 29 items), LVS (50 shorts), record; levels passes after r32; placement no verdict (tool; own check passes); DRC 35 markers in 7 rules, all at the router's violations (234 of 1,170 windows sampled) | r28; r30 |
 | top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing crashed OpenSTA (segmentation fault) in the top's constraints until f9f922f; since then it runs on r30's sign-off output in both modes at SS and FF (func SS: setup -69.6 ps, hold -25.9 ps, as at the top alone). In shift it read -469.3 ps at SS, the partition chains' scan_in being timed against clk_core into registers on scan_clk; 2746875 traces those chains to their first register inside the partition, and has not been run yet, since no sign-off output of a top exists in this build | r30, f9f922f, 2746875 |
 | top on a clean route (r33) | placed +50.1 ps; after the tree +22.4 ps and hold +10.0 ps, clk_core insertion 544.1 ps; +29.2 ps after repair on the global route; detailed route clean after iteration 12 (36 min, 12 threads); routed -95.7 ps, -70.4 ps after the SLVT swaps; slow-corner hold ECO 79 buffers, router clean after 7 iterations; final setup -70.4 ps and hold +5.5 ps at SS, FF hold -0.1 ps; 58,700 top cells and 12 macros. Sign-off (whole run cut off): routing and LVS PASS; slack, electrical and clocks FAIL (figures above); scan shift 40 of 40 chains on its final netlist; floorplan check passes on its placement | r33, 8658a5e, 7e11679 |
-| top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), ended with the session in iteration 12 | r35, r36, ffdf59f |
+| top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), stopped in iteration 12 | r35, r36, ffdf59f |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
