@@ -527,7 +527,7 @@ Placement
 * The 4.32 um strip along the south edge holds the top's port buffers, because every top port needs a buffer and the ``mac_`` ports would otherwise meet partition pins directly.
 * The partitions sit in a row, orientation R0, with their MAC pins on the south edge above the ``mac_`` ports. They abut and fill the core width. Any gap beside the row is a placement blockage, because rows shorter than 14 um get no taps.
 * The channel carries the ``sa_req_`` and ``sa_rsp_`` wiring east and west, and the vertical drops to the partition pins. Under the SRAM row's span (each SRAM and its 1 um halo) every other row of the channel is cut, the first row along the partitions' edge kept, so that the placer fills it at most half as densely as the rows beside it while the clock tree's nodes and the buffers made there still find a site. With all its rows the channel held 10,081 cells (r20) and 95% of the detailed router's violations (r21); at half its rows under the SRAMs it held 4,795 cells and none of the violations (r26).
-* The SRAM row holds four pairs, each two SRAMs facing a logic column of 16 um (14 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 82.5 um wide, and 49.44 um for the replay pair, and together they are centred in the row from x = 73.8 to 370.8 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. The SRAMs block M1 to M4.
+* The SRAM row holds four pairs, each two SRAMs facing a logic column of 22 um (20 um of rows and a 1 um halo on each side). From west to east they are the lookup pair, key bank 0 (key and context SRAM), key bank 1 and the replay pair. The pairs are 88.5 um wide, and 55.44 um for the replay pair, and together they are centred in the row from x = 62.4 to 383.4 um. The lookup column lies across the cut between ports 0 and 1, and the other columns lie over ports 1, 2 and 3. The SRAMs block M1 to M4.
 * The north strip holds the merger, the clk_h domain, the fabric pins over the middle 240 um of the north edge, and the pass-through bus. The merger is fenced into a strip 280 um wide and 12.96 um tall along the north core edge, centred over the fabric pins (r26); unfenced, its lanes sat by their partitions' pins and its lane choice crossed the die (r22). The fence takes the merger's named cells and every unnamed cell whose loads, or whose drivers, are all fence members, and before each legalization every cell that a repair or the tree made inside a fence joins it. By name alone, the merger's unnamed combinational cells packed the rows along the fence's edge and held most of the detailed route's violations (r26); with its cones the fence holds 52% of its area in cells and the rows below it 3% (r30). Pass-through stage 1 is fenced into the west 12 um of the north strip and stage 2 into the east 12 um, so that the 520 wires between them run along the strip. Unfenced, placement pulls both stages to one end.
 * The west edge above the partition row holds, from south to north, clk_core at the mouth of the channel that carries its trunk, the scan chain pins of ``u_port0``, ``u_port1`` and the top, the scan controls, the other clocks, the resets and the ring, all below the top of the SRAM row. The scan chain pins of ``u_port2`` and ``u_port3`` (``scan_in`` and ``scan_out`` 16 to 31) are on the east edge between the partition row and the SRAM row, since a partition's chains start and end at the centre of its north edge. From the west edge the chains of ``u_port3`` missed the scan ports' budget by 66 ps at SS on the routed layout of run r30. The ``pt_in`` pins spread over the west edge of the SRAM row and the north strip on M6, and the ``pt_out`` pins over the east edge.
 * Placement at the top was routability-driven on the floorplan of r14, so that cells spread away from the crowded centre of the SRAM row. On the floorplan of DR-24 that placement ran to the placer's iteration limit without converging, so the top now places timing-driven only until the inflation is bounded, and its global route is the check.

@@ -35,7 +35,12 @@ set north_max 42.0
 set die_size [list [lindex $die_size 0] [expr {[lindex $die_size 1] + $north_extra + $strip_extra}]]
 # a study may try another outline
 if {[info exists ::env(TOP_DIE_SIZE)]} { set die_size $::env(TOP_DIE_SIZE) }
-set column_rows 14.0
+# Rows of each logic column between facing SRAMs. At 14 um (r36, after the key unit's one-hot
+# selects of the Ring section) the column between key bank 0's two SRAMs, into which both SRAMs'
+# M4 pins open, and its two ends held all 255 of the detailed router's violations after iteration
+# 10, and the signal global route needed 26 congestion iterations. 20 um gives each column six more
+# microns of vertical tracks and room; the row stays well inside the core.
+set column_rows 20.0
 set sram_halo 1.0
 set macro_orient {letaba_port R0 fakeram7_256x256 {R0 MY} fakeram_256x128 {R0 MY}}
 # pass-through stages, each fenced in a strip at its end of the SRAM row
