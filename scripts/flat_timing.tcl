@@ -69,7 +69,9 @@ proc check_parasitics {} {
 # r30's layout, the chains' scan_in timed against clk_core into registers clocked by scan_clk.)
 # A register that shows no clock (behind a clock gate whose enable is held) gives "", and the
 # caller takes the clock of the chain's scan_in, as at the top. Every other chain is left to the
-# top's procedure.
+# top's procedure. In func the partition's own constraints time its scan ports against clk_core,
+# so a chain that enters a partition takes clk_core there: a clk_q chain's first register shows
+# no clock in func (r37: scan_in[31] into u_port3's chain 7 stopped the run).
 proc flat_chain_clock {port} {
   set input [expr {[get_property $port direction] eq "input"}]
   set side [expr {$input ? "input" : "output"}]
@@ -91,6 +93,7 @@ proc flat_chain_clock {port} {
       set net [get_nets -quiet [get_full_name $pin]]
       if {![llength $net]} { error "scan port [get_full_name $port]: no net inside [get_full_name $pin]" }
       set inside 1
+      if {$::mode eq "func"} { return clk_core }
       continue
     }
     set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
