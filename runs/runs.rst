@@ -406,3 +406,23 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - none after 26 extra iterations (42 min)
      - 44,856 after iteration 0, 222 after iteration 11
      - 445.8 x 253.8 die, 43,276 synthesized top cells
+   * - r37
+     - letaba_decap
+     - e38270e (RTL of ffdf59f)
+     - synthesis to GDS by ``make route-top final-top`` with logic columns of 20 um; whole sign-off run reported all but drc, routing, mutants, levels, goals and record at this commit; runs/r37_wide_columns.rst
+     - +8.4 placed, +25.6 after the tree, +30.6 after repair on the global route, -18.5 at sign-off (one endpoint)
+     - -0.018 at sign-off
+     - -5.3 at SS, -14.3 at FF (sign-off)
+     - none after 14 extra iterations (11 min)
+     - 38,126 after iteration 0, 1 after iteration 30 (an M2 spacing marker at an SRAM edge)
+     - 445.8 x 253.8 die, 78,513 um2 of cells (70%), 58,152 top cells
+   * - r38
+     - letaba_decap
+     - trial on r37's route, not committed
+     - the slow-corner ECO allowed to add hold buffers to a route with one marker; stopped after the ECO's route
+     - -18.5 before the ECO
+     -
+     - -24.5 at SS before the ECO
+     -
+     - 221 after the ECO's 12 iterations (1 before), in the merger's fence
+     - 246 cells added

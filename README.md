@@ -4,11 +4,11 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 ![letaba_decap after placement](runs/letaba_decap_place.png)
 
-The picture is the top after placement (run r36, 445.8 x 253.8 um, made by scripts/layout_image.py), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png.
+The picture is the top after placement (run r37, 445.8 x 253.8 um, made by scripts/layout_image.py), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row with its 22 um logic columns, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r13, M4 to M7) is in runs/letaba_port_final.png, and the routed top (run r37, M2 to M7, signal wires only) in runs/letaba_decap_final.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` went from synthesis to GDS by `make` with a clean detailed route in r33 (RTL of 8658a5e, 12 router iterations), and sign-off on that GDS passed routing and LVS for the first time; its whole run was cut off by a machine stop before drc, mutants, levels and goals reported (runs/r33_r35_registered_selects.rst). It failed slack (setup -70.4 ps at SS on four select paths, hold -0.1 ps at FF), electrical (240 pins over the slew limit at SS, one capacitance pin) and clocks, and passed lock, size, structure, design, bench, crossings, coverage, grid, equiv, LVS, parasitics, corners, macros, gate simulation (20 of 20), exceptions, constrained, sdc, power, IR and routing; placement gives no verdict ('tool:' row). The four select paths are registered in the RTL of ffdf59f (r35). r36 builds both levels again on it: the top's signal nets routed globally without overflow after 26 extra iterations (r33: 12), with -32.8 ps at SS on one SRAM read path after repair, and its detailed route was at 222 violations after iteration 11 when this state was committed, more than three times slower than r33's (runs/r36_rebuild.rst), so the top's GDS, ECO and sign-off on the current RTL are still to come. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record`, both modes) had reported every check except drc, routing, mutants, levels, goals and record when this state was committed: it failed slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS) and clocks (one clock pin at 62.2 ps against 60 ps at TT), and passed lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc and IR; placement gives no verdict ('tool:' row, tried again with signoff 1.6d). The top therefore still has no record row. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -35,6 +35,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top flat checks, scan shift | scan shift: 40 of 40 chains on r30's final netlist (and on r28's); own checks on the sign-off output: SLVT share 3.8% at the top and 1.4% in total, static IR drop of top plus partition 1.66% on VDD and 1.75% on VSS (both pass); flat timing crashed OpenSTA (segmentation fault) in the top's constraints until f9f922f; since then it runs on r30's sign-off output in both modes at SS and FF (func SS: setup -69.6 ps, hold -25.9 ps, as at the top alone). In shift it read -469.3 ps at SS, the partition chains' scan_in being timed against clk_core into registers on scan_clk; 2746875 traces those chains to their first register inside the partition, and has not been run yet, since no sign-off output of a top exists in this build | r30, f9f922f, 2746875 |
 | top on a clean route (r33) | placed +50.1 ps; after the tree +22.4 ps and hold +10.0 ps, clk_core insertion 544.1 ps; +29.2 ps after repair on the global route; detailed route clean after iteration 12 (36 min, 12 threads); routed -95.7 ps, -70.4 ps after the SLVT swaps; slow-corner hold ECO 79 buffers, router clean after 7 iterations; final setup -70.4 ps and hold +5.5 ps at SS, FF hold -0.1 ps; 58,700 top cells and 12 macros. Sign-off (whole run cut off): routing and LVS PASS; slack, electrical and clocks FAIL (figures above); scan shift 40 of 40 chains on its final netlist; floorplan check passes on its placement | r33, 8658a5e, 7e11679 |
 | top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), stopped in iteration 12 | r35, r36, ffdf59f |
+| top with 20 um logic columns (r37) and a hold-buffer ECO trial (r38) | r36's 255 router markers after iteration 10 lay at the two ends of the key bank 0 column (runs/r36_route_drc.png). r37: placed +8.4 ps, after the tree +25.6 ps and hold +10.0 ps (clk_core insertion 552.2 ps), signal nets' global route without overflow after 14 extra iterations (11 min), +30.6 ps after repair; detailed route 38,126 violations after iteration 0, 4 after iteration 16 and 1 after iteration 30 (2 h 20 min, 12 threads); routed -98.4 ps and hold -24.5 ps at SS, -18.5 ps after 405 SLVT swaps; final hold -5.3 ps at SS and -14.3 ps at FF after 452 slower-flavour swaps; sign-off as in the paragraph above; scan shift 48 of 48 chains on its final netlists; own checks in Open items. r38, the slow-corner ECO allowed to add 246 hold buffers on r37's route: 221 router violations left in the merger's fence, not in the flow | r37, r38, e38270e |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
 
@@ -51,20 +52,20 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | +0.8 ps setup and +0.2 ps hold at sign-off, in both modes at every corner | r16 |
-| clk_core period, top | 888.888 ps | r36: +24.2 ps after the tree on estimated wires, -32.8 ps after repair on global-route parasitics (one path). r33 sign-off on its final layout (clean route): setup -70.4 ps at SS, +41.3 ps at TT, +111.7 ps at FF; hold +5.5 ps at SS, +3.1 ps at TT, -0.1 ps at FF | r36, r33 |
+| clk_core period, top | 888.888 ps | r37 sign-off on its final layout (RTL of ffdf59f): setup -18.5 ps at SS on one endpoint, hold -5.3 ps at SS, -9.0 ps at TT, -14.3 ps at FF. r33 sign-off on its final layout (clean route): setup -70.4 ps at SS, +41.3 ps at TT, +111.7 ps at FF; hold +5.5 ps at SS, +3.1 ps at TT, -0.1 ps at FF | r37, r33 |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs; sign-off's sdc check passes on the partition | r09 |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | 7aeea4e |
-| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat over both levels, clk_core's registers 341.7 ps apart at SS (r30's sign-off output, f9f922f; miss) | r16, r15, r30 |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 576.1 ps clk_core and 607.8 ps clk_h on r33's routed layout (flow's extraction); flat, over both levels, clk_core 608.5 ps at SS with 341.7 ps between its earliest and latest register (r30's sign-off output, f9f922f) | r16, r33, r30 |
-| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -29.0 ps, clk_h to clk_core -152.4 ps on the four `pin_out_ready` registers (miss), on r30's routed layout; flat on r30's sign-off output: clk_core to clk_h 94.5 ps and clk_h to clk_core -76.7 ps (both miss) | r16, r30 |
+| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16); top clk_h 50.2 ps and ring_clk 17.3 ps on the global route, clk_core not separated from the divider's early tap; flat over both levels, clk_core's registers 340.6 ps apart at SS (r37's sign-off output; r30: 341.7 ps; miss) | r16, r15, r37 |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition 320.9 ps clk_core and 296.9 ps clk_q (r16); top 559.6 ps clk_core and 596.3 ps clk_h on r37's final layout (flow's report); flat, over both levels, clk_core 600.2 ps at SS (miss) with 340.6 ps between its earliest and latest register (r37's sign-off output) | r16, r37 |
+| core-to-divided crossing arrivals | within 60 ps | partition clk_q to clk_core -51.6 ps and clk_core to clk_q -44.0 ps at SS (flow's extraction, r16; r13 missed at -63.5 ps); top clk_core to clk_h -38.5 ps, clk_h to clk_core -155.1 ps on the four `pin_out_ready` registers (miss), on r37's final layout (flow's report); flat on r37's sign-off output: clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (both miss) | r16, r37 |
 | port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r16). Top: the worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT and 24.3 ps at FF (sign-off's clocks check on the routed layout) | r16, r30 |
-| SLVT share | 25% of cells | partition 0.7%, top 3.8%, 1.4% of all 273,229 cells (scripts/own_checks.sh on the sign-off output) | r30, r32 |
+| SLVT share | 25% of cells | partition 0.7%, top 4.3%, 1.5% of all 272,040 cells (scripts/own_checks.sh on the sign-off output) | r37 |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 |
 | top channel | 12 um | 11.34 um; the north strip is 41.82 um (DR-22) | r14 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check (r16); top 1.38% on VDD and 1.47% on VSS at sign-off | r16, r30 |
-| placed cells | about 120,000 | about 272,600: 4 x 53,472 in the partition (sign-off's count, r36) and 58,700 at the top (r33, taps and fill left out), open | r36, r33 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition passes sign-off's ir check (r16); top 1.91% on VDD and 1.55% on VSS at sign-off (ir check passes) | r16, r37 |
+| placed cells | about 120,000 | about 272,000: 4 x 53,472 in the partition (sign-off's count, r36) and 58,152 at the top (r37, taps and fill left out), open | r36, r37 |
 
 ## Open items
 
@@ -81,14 +82,14 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top on the current RTL (ffdf59f): r36's detailed route, ECO, GDS and whole sign-off run are still to come. Its signal nets needed 26 extra congestion iterations of the global router (42 min, r33: 12), and its detailed router removed violations more slowly than r33's (222 left after iteration 11 in about 1 h 50 min, against none after iteration 12 in 36 min). Where the registered selects' wires crowd the route is not yet read from r36's reports.
-* Top setup at sign-off on r33: -70.4 ps at SS, in four groups that each carry a select across a long wire in one cycle: `u_reg_ring.rc_tbl_valid` into the replay unit's ring write (-70.4 ps), the INSERT and DELETE decode into the key SRAMs' write data (-47.0 ps), the key unit's table and bank select into its answer register (-38.5 ps) and its bank select into `key_data` (-32.3 ps). ffdf59f registers each select; r36's global route shows one path left, an SRAM read into its wrapper's register (-32.8 ps).
-* Top hold at sign-off on r33: +5.5 ps at SS, +3.1 ps at TT and -0.1 ps at FF, where the fast-corner swap stage had stopped at the first path with no slower flavour left. Since 2746875 that stage and the slow-corner SLVT stage take every failing endpoint each round, and find cells through the timer's own objects, so that names with brackets are found too; at the partition (r36) neither had more to do than before, and the top has not yet run them.
-* Electrical at sign-off on r33: 240 pins over the 0.32 ns slew limit at SS and one capacitance pin (r30: 396 and one). Clocks failed two items on r33; the build that held their report was lost with the machine, so the items are not named here (r30: the clock slew 77.9 ps at TT on seven merger clock pins inside the fence, against 60 ps).
-* The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -152.4 ps on r30's routed layout; clk_core to clk_h reads -29.0 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
-* Sign-off's record check needs a whole top run with `--record`: r30 was signed off by groups, and r33's whole run was cut off.
-* Flat timing in shift read -469.3 ps at SS on r30, where the partition chains' scan_in ports were timed against clk_core into registers on scan_clk. 2746875 traces each such chain to its first register inside the partition and takes that register's clock; it has not run, since this build holds no top sign-off output yet.
-* About 272,600 placed cells against about 120,000 (4 x 53,472 in the partition, 58,700 at the top in r33).
+* The top's whole sign-off run on r37 (`--record`) had not finished drc, routing, mutants, levels, goals and record when this state was committed, so the top has no record row yet.
+* Top setup at sign-off on r37: -18.5 ps at SS on one endpoint, `u_replay_check.rc_tbl_ack` into the enable of the clock gate `u_reg_ring.u_request.u_buffer_gate` (in flat timing's report of that path the gate's clock arrives 193.6 ps before the launching register's). The four select groups of r33 (-70.4 ps) are gone with ffdf59f.
+* Top hold at sign-off on r37: -5.3 ps at SS, -9.0 ps at TT and -14.3 ps at FF in func on merger lane registers (11, 17 and 20 endpoints), -2.5 ps at FF in shift. The slow-corner hold ECO adds no cells to a route with a violation left, and r37's route kept one marker at an SRAM's edge; allowed to add 246 hold buffers (trial r38), it left 221 router violations in the merger's fence, so the rule stands and the misses wait for a clean route or for delay cells placed away from the fence.
+* The top's route: one M2 spacing marker at the north-west corner of `u_key_dist.u_context_ram0` after 30 iterations (r37). That corner holds about a hundred `u_reg_ring.u_counters` registers, and the south-west one the key unit's read and key registers; widening the columns took r36's 222 markers to one but did not spread that cluster.
+* Electrical at sign-off on r37: 388 pins over the 0.32 ns slew limit at SS (288 at TT, 339 at FF), worst 0.464 ns; no capacitance item fails. Clocks on r37: one clock pin at 62.2 ps against 60 ps at TT (`u_reg_ring.hold_data[92]`).
+* The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -155.1 ps on r37's final layout (-152.4 ps on r30's); clk_core to clk_h reads -38.5 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
+* Flat timing on r37's sign-off output (scripts/own_checks.sh). In shift, with the partition chains traced to their first register (2746875, run for the first time): setup -18.5 ps at SS (r30: -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7, whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the 579 ps mean of the top's scan_clk registers; scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. In func the script stopped on `scan_in[31]`, whose first register shows no clock in func; it now leaves func chains to the top's own procedure. Run again with that change, in func: setup -18.5 ps and hold -5.3 ps at SS, hold -14.3 ps at FF, as at the top alone, and the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps).
+* About 272,000 placed cells against about 120,000 (4 x 53,472 in the partition, 58,152 at the top in r37).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
