@@ -60,7 +60,7 @@ The remaining routing marker and the counters' crowding lie at the same corner a
 r37's sign-off
 --------------
 
-The whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both modes) started on r37's GDS at 07:16 and had reported these checks after 4,431 s:
+The whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both modes) started on r37's GDS at 07:16 and had reported these checks after 5,781 s:
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,10 @@ The whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both mode
      - no verdict: OpenROAD's check_placement stops with a range error (900 >= 518), as on r30 and r33 ('tool:' row); scripts/check_legal.tcl on r37's final database: PASS, 1,117,304 cells on their rows, none overlapping
    * - lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gatesim (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR (1.91% on VDD, 1.55% on VSS)
      - PASS
-   * - drc, routing, mutants, levels, goals, record
-     - had not reported when this state was committed; DRC had finished 69 of its 234 windows
+   * - routing
+     - FAIL after 5,781 s: 5 of 6 items pass; the router's one marker (M2 spacing between ``u_context_ram0`` and net12022 at 206.166, 199.035 um)
+   * - drc, mutants, levels, goals, record
+     - had not reported when this state was committed; DRC had finished 112 of its 234 windows
 
 Own checks on r37 and its sign-off output: scan shift through all 40 top chains and the 8 partition chains on the final netlists (tests/scan_shift, PASS); the floorplan check on r37's placement (PASS); the SLVT share 0.7% in the partition, 4.3% at the top and 1.5% in total (PASS). Flat timing in shift, with the chain trace of 2746875 run for the first time: setup -18.5 ps at SS (the path above; r30 read -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7 (``scan_in[23]`` and ``scan_in[31]`` into ``u_mac_ingress.entry[10][31]``), whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the mean of the top's scan_clk registers (579 ps); scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. Flat timing in func stopped on ``scan_in[31]``, whose chain's first register shows no clock in func; the script now leaves func chains to the top's own procedure, as the partition's constraints time their scan ports against clk_core in func, and runs again with that change: in func at SS setup -18.5 ps and hold -5.3 ps (as at the top alone), at FF hold -14.3 ps; the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps; r30: 94.5 and -76.7 ps), the partitions' clk_q crossings within 14 ps.
 

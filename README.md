@@ -8,7 +8,7 @@ The picture is the top after placement (run r37, 445.8 x 253.8 um, made by scrip
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record`, both modes) had reported every check except drc, routing, mutants, levels, goals and record when this state was committed: it failed slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS) and clocks (one clock pin at 62.2 ps against 60 ps at TT), and passed lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc and IR; placement gives no verdict ('tool:' row, tried again with signoff 1.6d). The top therefore still has no record row. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record`, both modes) had reported every check except drc, mutants, levels, goals and record when this state was committed: it failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS) and clocks (one clock pin at 62.2 ps against 60 ps at TT), and passed lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc and IR; placement gives no verdict ('tool:' row, tried again with signoff 1.6d). The top therefore still has no record row. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -82,10 +82,10 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's whole sign-off run on r37 (`--record`) had not finished drc, routing, mutants, levels, goals and record when this state was committed, so the top has no record row yet.
+* The top's whole sign-off run on r37 (`--record`) had not finished drc, mutants, levels, goals and record when this state was committed, so the top has no record row yet.
 * Top setup at sign-off on r37: -18.5 ps at SS on one endpoint, `u_replay_check.rc_tbl_ack` into the enable of the clock gate `u_reg_ring.u_request.u_buffer_gate` (in flat timing's report of that path the gate's clock arrives 193.6 ps before the launching register's). The four select groups of r33 (-70.4 ps) are gone with ffdf59f.
 * Top hold at sign-off on r37: -5.3 ps at SS, -9.0 ps at TT and -14.3 ps at FF in func on merger lane registers (11, 17 and 20 endpoints), -2.5 ps at FF in shift. The slow-corner hold ECO adds no cells to a route with a violation left, and r37's route kept one marker at an SRAM's edge; allowed to add 246 hold buffers (trial r38), it left 221 router violations in the merger's fence, so the rule stands and the misses wait for a clean route or for delay cells placed away from the fence.
-* The top's route: one M2 spacing marker at the north-west corner of `u_key_dist.u_context_ram0` after 30 iterations (r37). That corner holds about a hundred `u_reg_ring.u_counters` registers, and the south-west one the key unit's read and key registers; widening the columns took r36's 222 markers to one but did not spread that cluster.
+* The top's route: one M2 spacing marker at the west edge of `u_key_dist.u_context_ram0` (206.166, 199.035 um) after 30 iterations (r37), which fails sign-off's routing check. That corner holds about a hundred `u_reg_ring.u_counters` registers, and the south-west one the key unit's read and key registers; widening the columns took r36's 222 markers to one but did not spread that cluster.
 * Electrical at sign-off on r37: 388 pins over the 0.32 ns slew limit at SS (288 at TT, 339 at FF), worst 0.464 ns; no capacitance item fails. Clocks on r37: one clock pin at 62.2 ps against 60 ps at TT (`u_reg_ring.hold_data[92]`).
 * The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -155.1 ps on r37's final layout (-152.4 ps on r30's); clk_core to clk_h reads -38.5 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
 * Flat timing on r37's sign-off output (scripts/own_checks.sh). In shift, with the partition chains traced to their first register (2746875, run for the first time): setup -18.5 ps at SS (r30: -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7, whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the 579 ps mean of the top's scan_clk registers; scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. In func the script stopped on `scan_in[31]`, whose first register shows no clock in func; it now leaves func chains to the top's own procedure. Run again with that change, in func: setup -18.5 ps and hold -5.3 ps at SS, hold -14.3 ps at FF, as at the top alone, and the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps).
