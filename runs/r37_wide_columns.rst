@@ -60,7 +60,7 @@ The remaining routing marker and the counters' crowding lie at the same corner a
 r37's sign-off
 --------------
 
-The whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both modes) started on r37's GDS at 07:16 and had reported these checks after 5,781 s:
+The first whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both modes) started on r37's GDS at 07:16 and was stopped with the session after 5,781 s, DRC at 112 of its 234 windows. A second whole run, ``signoff run signoff/letaba_decap.toml --record -j 8`` on commit 082dc78 with r37's build, ran to its end (DRC finished after 4,690 s) and reported SIGNOFF FAIL, 24 checks passing and 5 failing. It wrote the top's rows in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -68,19 +68,25 @@ The whole run ``signoff run signoff/letaba_decap.toml --record -j 4`` (both mode
    * - Check
      - Result
    * - slack
-     - FAIL: setup -18.5 ps at SS in both modes on one endpoint (``u_replay_check.rc_tbl_ack`` into the enable of the clock gate ``u_reg_ring.u_request.u_buffer_gate``); hold -5.3 ps at SS (11 endpoints, merger lanes), -9.0 ps at TT (17), -14.3 ps at FF (20) in func, and -2.5 ps at FF in shift (2 endpoints, ``fab_credit`` into ``u_merger.credit_pulse``)
+     - FAIL: setup -18.5 ps at SS in both modes on one of 26,920 endpoints (``u_replay_check.rc_tbl_ack`` into the enable of the clock gate ``u_reg_ring.u_request.u_buffer_gate``); hold in func -5.3 ps at SS (11 endpoints, ``u_merger.g_lane[3].u_lane.answer_write[1]`` into ``answer_seen[1]``), -9.0 ps at TT (17), -14.3 ps at FF (20, ``u_merger.g_lane[2].u_lane.g_slot[1].last`` into ``last_seen[1]``); in shift -2.5 ps at FF (2 endpoints, ``fab_credit`` into ``u_merger.credit_pulse``)
    * - electrical
-     - FAIL: slew over 0.32 ns on 388 pins at SS, 288 at TT and 339 at FF in each mode, worst 0.464 ns at ``_64302_/B``; no capacitance item failed
+     - FAIL: slew over 0.32 ns on 388 pins at SS, 288 at TT and 339 at FF in each mode, worst 0.464 ns at ``_64302_/B`` (SS) and 0.417 ns at ``_47782_/A2`` (FF); no capacitance item failed
    * - clocks
-     - FAIL: clock slew 62.2 ps at TT against 60 ps on one pin (``u_reg_ring.hold_data[92]``), both modes; the other 20 items pass
-   * - placement
-     - no verdict: OpenROAD's check_placement stops with a range error (900 >= 518), as on r30 and r33 ('tool:' row); scripts/check_legal.tcl on r37's final database: PASS, 1,117,304 cells on their rows, none overlapping
-   * - lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gatesim (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR (1.91% on VDD, 1.55% on VSS)
-     - PASS
+     - FAIL: clock slew 62.2 ps at TT against 60 ps on one of 12,054 clock pins (``u_reg_ring.hold_data[92]``), both modes; the other 20 items pass
    * - routing
-     - FAIL after 5,781 s: 5 of 6 items pass; the router's one marker (M2 spacing between ``u_context_ram0`` and net12022 at 206.166, 199.035 um)
-   * - drc, mutants, levels, goals, record
-     - had not reported when this state was committed; DRC had finished 112 of its 234 windows
+     - FAIL: 5 of 6 items pass; the router's one marker, an M2 spacing between ``u_key_dist.u_context_ram0`` and net12022 at (206.166, 199.035) um
+   * - placement
+     - FAIL with no verdict: OpenROAD's check_placement stops with a range error (900 >= 518), as on r30 and r33 ('tool:' row); scripts/check_legal.tcl on r37's final database: PASS, 1,117,304 cells on their rows, none overlapping
+   * - drc
+     - PASS, 3 of 3 items: 234 of 1,170 windows run; the tool lists 142,417 markers in 17 rules that it does not judge
+   * - mutants
+     - PASS, 2 of 2 items; the survivor is mutant 109 (``realigner.v:157``, Open items in the README)
+   * - rtl
+     - PASS; 2 of 39,944 compare points (``u_reg_ring.core_result[2]`` and ``[3]``) decided by random simulation alone
+   * - lock, size, design, structure, bench, coverage, equiv, crossings, gatesim (20 of 20), grid, LVS, parasitics, corners, power (171.5 mW), macros, constrained, exceptions, sdc, IR (1.91% on VDD, 1.55% on VSS), levels, goals
+     - PASS
+
+Figures written to runs/signoff.csv: 43,265 synthesized cells as sign-off counts them, die 113,150 um2, 1.266 m of wire, 55,624 timed endpoints, 18 exceptions covering 9,080 endpoints, 7 multicycles.
 
 Own checks on r37 and its sign-off output: scan shift through all 40 top chains and the 8 partition chains on the final netlists (tests/scan_shift, PASS); the floorplan check on r37's placement (PASS); the SLVT share 0.7% in the partition, 4.3% at the top and 1.5% in total (PASS). Flat timing in shift, with the chain trace of 2746875 run for the first time: setup -18.5 ps at SS (the path above; r30 read -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7 (``scan_in[23]`` and ``scan_in[31]`` into ``u_mac_ingress.entry[10][31]``), whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the mean of the top's scan_clk registers (579 ps); scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. Flat timing in func stopped on ``scan_in[31]``, whose chain's first register shows no clock in func; the script now leaves func chains to the top's own procedure, as the partition's constraints time their scan ports against clk_core in func, and runs again with that change: in func at SS setup -18.5 ps and hold -5.3 ps (as at the top alone), at FF hold -14.3 ps; the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps; r30: 94.5 and -76.7 ps), the partitions' clk_q crossings within 14 ps.
 

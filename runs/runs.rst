@@ -409,7 +409,7 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r37
      - letaba_decap
      - e38270e (RTL of ffdf59f)
-     - synthesis to GDS by ``make route-top final-top`` with logic columns of 20 um; whole sign-off run reported all but drc, routing, mutants, levels, goals and record at this commit; runs/r37_wide_columns.rst
+     - synthesis to GDS by ``make route-top final-top`` with logic columns of 20 um; whole sign-off run with --record on 082dc78: SIGNOFF FAIL, 24 checks passing, slack, electrical, clocks, routing and placement (no verdict) failing; runs/r37_wide_columns.rst
      - +8.4 placed, +25.6 after the tree, +30.6 after repair on the global route, -18.5 at sign-off (one endpoint)
      - -0.018 at sign-off
      - -5.3 at SS, -14.3 at FF (sign-off)

@@ -8,7 +8,7 @@ The picture is the top after placement (run r37, 445.8 x 253.8 um, made by scrip
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record`, both modes) had reported every check except drc, mutants, levels, goals and record when this state was committed: it failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS) and clocks (one clock pin at 62.2 ps against 60 ps at TT), and passed lock, size, design, structure, equiv, crossings, coverage, bench, grid, LVS, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc and IR; placement gives no verdict ('tool:' row, tried again with signoff 1.6d). The top therefore still has no record row. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record -j 8`, both modes, on commit 082dc78 with r37's build) ended SIGNOFF FAIL with 24 checks passing and wrote the top's rows in runs/signoff.csv. It failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS), clocks (one clock pin at 62.2 ps against 60 ps at TT) and placement, which gives no verdict ('tool:' row); it passed lock, size, design, structure, rtl, equiv, crossings, coverage, bench, mutants, grid, LVS, DRC, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR, levels and goals. Each miss has its row in signoff/pending. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -37,7 +37,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), stopped in iteration 12 | r35, r36, ffdf59f |
 | top with 20 um logic columns (r37) and a hold-buffer ECO trial (r38) | r36's 255 router markers after iteration 10 lay at the two ends of the key bank 0 column (runs/r36_route_drc.png). r37: placed +8.4 ps, after the tree +25.6 ps and hold +10.0 ps (clk_core insertion 552.2 ps), signal nets' global route without overflow after 14 extra iterations (11 min), +30.6 ps after repair; detailed route 38,126 violations after iteration 0, 4 after iteration 16 and 1 after iteration 30 (2 h 20 min, 12 threads); routed -98.4 ps and hold -24.5 ps at SS, -18.5 ps after 405 SLVT swaps; final hold -5.3 ps at SS and -14.3 ps at FF after 452 slower-flavour swaps; sign-off as in the paragraph above; scan shift 48 of 48 chains on its final netlists; own checks in Open items. r38, the slow-corner ECO allowed to add 246 hold buffers on r37's route: 221 router violations left in the merger's fence, not in the flow | r37, r38, e38270e |
 
-Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the partition's sign-off figures, written by `signoff run --record`.
+Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r36, the top's from r37), written by `signoff run --record`.
 
 ## RTL freeze
 
@@ -82,7 +82,6 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* The top's whole sign-off run on r37 (`--record`) had not finished drc, mutants, levels, goals and record when this state was committed, so the top has no record row yet.
 * Top setup at sign-off on r37: -18.5 ps at SS on one endpoint, `u_replay_check.rc_tbl_ack` into the enable of the clock gate `u_reg_ring.u_request.u_buffer_gate` (in flat timing's report of that path the gate's clock arrives 193.6 ps before the launching register's). The four select groups of r33 (-70.4 ps) are gone with ffdf59f.
 * Top hold at sign-off on r37: -5.3 ps at SS, -9.0 ps at TT and -14.3 ps at FF in func on merger lane registers (11, 17 and 20 endpoints), -2.5 ps at FF in shift. The slow-corner hold ECO adds no cells to a route with a violation left, and r37's route kept one marker at an SRAM's edge; allowed to add 246 hold buffers (trial r38), it left 221 router violations in the merger's fence, so the rule stands and the misses wait for a clean route or for delay cells placed away from the fence.
 * The top's route: one M2 spacing marker at the west edge of `u_key_dist.u_context_ram0` (206.166, 199.035 um) after 30 iterations (r37), which fails sign-off's routing check. That corner holds about a hundred `u_reg_ring.u_counters` registers, and the south-west one the key unit's read and key registers; widening the columns took r36's 222 markers to one but did not spread that cluster.
