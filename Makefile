@@ -6,6 +6,10 @@ ROUTE_THREADS := 12
 # after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each.
 ROUTE_ITERATIONS_letaba_port := 12
 ROUTE_ITERATIONS_letaba_decap := 30
+# ECO_FIX=1 takes the top's eco_fix stages into its final layout (flow/route.mk)
+ECO_FIX ?= 0
+FINAL_FROM_letaba_port := eco_slew
+FINAL_FROM_letaba_decap := $(if $(filter 1,$(ECO_FIX)),eco_fix,eco_slew)
 KIT := /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PORT := build/letaba_port
@@ -34,7 +38,7 @@ endef
 
 define run_openroad
 @echo "$(1): $(2)"
-@LEVEL=$(1) BUILD_DIR=build/$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1)) $(OPENROAD_BIN) -threads $(if $(filter route,$(3)),$(ROUTE_THREADS),$(THREADS)) $(2) > build/$(1)/$(3).log 2>&1 || \
+@LEVEL=$(1) BUILD_DIR=build/$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1)) FINAL_FROM=$(FINAL_FROM_$(1)) $(OPENROAD_BIN) -threads $(if $(filter route,$(3)),$(ROUTE_THREADS),$(THREADS)) $(2) > build/$(1)/$(3).log 2>&1 || \
   { tail -30 build/$(1)/$(3).log; rm -f build/$(1)/$(3).odb; exit 1; }
 @grep -h "^FLOW-\|^scan: chain\|^scan: [0-9]" build/$(1)/$(3).log || true
 endef

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
-load_stage eco_slew
+# the stage before this one, eco_slew unless the Makefile names another (ECO_FIX in flow/route.mk)
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_slew"}]
 
 # fill every row, in the flavour of each gap's neighbours; decaps could break spacing to the routed wires
 set fillers {}

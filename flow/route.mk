@@ -9,7 +9,7 @@ TOP_MACRO_GDS := $(PORT)/final.gds
 .PHONY: cts-port hold-port grt-port route-port final-port cts-top hold-top grt-top route-top final-top
 
 # $(1) level, $(2) build folder, $(3) level's own clock scripts, $(4) macro LEFs, $(5) macro GDS,
-# $(6) the stage that global routing with repair starts from
+# $(6) the stage that global routing with repair starts from, $(7) the last stage before the final one
 define after_place
 $(2)/cts.sha: $(2)/place.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),cts) flow/divided_clock.tcl $(3) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
@@ -26,12 +26,12 @@ $(2)/route.sha: $(2)/grt_shift.odb FORCE
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(wildcard flow/$(1)/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_hold.sha: $(2)/eco.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
-$(2)/final.sha: $(2)/eco_slew.odb FORCE
+$(2)/final.sha: $(2)/$(7).odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/final.tcl flow/$(1)/setup.tcl $$<)
 
 # The KLayout technology names its LEFs relative to the DEF's folder; streamed with other paths,
@@ -57,8 +57,23 @@ $(2)/final.stamp: $(2)/final.odb flow/report.tcl flow/corners.tcl flow/parasitic
 	@touch $$@
 endef
 
-$(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold))
-$(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS),grt_signal))
+$(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold,eco_slew))
+$(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS),grt_signal,$(FINAL_FROM_letaba_decap)))
+
+# The top's last ECO stages, on the layout that the threshold-voltage swaps left: slew, setup,
+# hold in shift and hold in func, then one detailed route of every net they freed
+# (flow/letaba_decap/eco_fix_lib.tcl). They are taken into the top's final layout only with
+# ECO_FIX=1 until a run has shown what they do (README, Open items).
+ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_decap/eco_fix_lib.tcl \
+  flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc
+$(TOP)/eco_fix_slew.sha: $(TOP)/eco_slew.odb FORCE
+	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_slew.tcl $<)
+$(TOP)/eco_fix_setup.sha: $(TOP)/eco_fix_slew.odb FORCE
+	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_setup.tcl $<)
+$(TOP)/eco_fix_shift.sha: $(TOP)/eco_fix_setup.odb FORCE
+	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_shift.tcl $<)
+$(TOP)/eco_fix.sha: $(TOP)/eco_fix_shift.odb $(TOP)/route.odb FORCE
+	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix.tcl $< $(TOP)/reports/route_drc.rpt)
 
 # The top routes its clock nets globally first, then its signal nets around them, and then
 # repairs on that route (flow/letaba_decap/grt_clock.tcl tells why).

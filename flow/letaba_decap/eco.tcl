@@ -5,6 +5,7 @@
 # begun before the first edit, since begun after it the new nets got no guides (r13).
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/letaba_decap/eco_fix_lib.tcl
 # Hold is repaired at the slow corner. On r30's routed layout the clk_h tree had grown 56 ps
 # from the global route, and hold missed by 25.9 ps at SS (17.1 ps at FF) on the merger's
 # clk_core to clk_h paths, which the grt stage had left at +10.1 ps at SS. Fast-corner hold is
@@ -39,11 +40,8 @@ if {$route_violations} {
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-}
 set pins_before {}
-foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
+foreach net [$block getNets] { dict set pins_before [$net getName] [eco_fix_net_pins $net] }
 
 routing_layers
 if {![grt::have_routes]} { flow_fail "no global route in eco_setup.odb" }
@@ -80,7 +78,7 @@ if {[llength $added]} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_fix_net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
@@ -90,41 +88,8 @@ if {[llength $added]} {
 
   # the route is clean here, so the router gets its iterations, as the route stage does
   set end_iter 12
-  # The router can stop with DRT-1231, a pin that it finds no access point for, on a net that the
-  # repair left alone or on one that it split (r26: a merger register's scan-enable pin). That
-  # net's wires are taken away too and the router runs again, at most five times; the pins come
-  # from the router's message in this stage's log.
-  set log_file $build_dir/eco.log
-  set cleared {}
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $build_dir/reports/eco_drc.rpt
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} break
-    if {![string match *DRT-1231* $message] || $attempt > 5 || ![file exists $log_file]} { error $message }
-    set in [open $log_file]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
-    close $in
-    set freed 0
-    foreach {line pin} $pins {
-      if {[dict exists $cleared $pin]} continue
-      dict set cleared $pin 1
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "DRT-1231 pin $pin: no instance name" }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { error "DRT-1231 pin $pin: no instance $inst_name" }
-      set net [[$inst findITerm $term_name] getNet]
-      if {$net eq "NULL"} { error "DRT-1231 pin $pin: no net" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "eco: DRT-1231 on $pin, wires of [$net getName] taken away (attempt $attempt)"
-      incr freed
-    }
-    if {!$freed} { error "DRT-1231 again with no new pin in $log_file: $message" }
-  }
-  set markers 0
-  if {[file exists $build_dir/reports/eco_drc.rpt]} {
-    set in [open $build_dir/reports/eco_drc.rpt]
-    foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
-    close $in
-  }
+  # DRT-1231 stops are handled as in the eco_fix stages (flow/letaba_decap/eco_fix_lib.tcl)
+  set markers [eco_fix_detailed_route $end_iter $build_dir/reports/eco_drc.rpt $build_dir/eco.log]
   puts "eco: $markers violations after detailed routing ($route_violations after the route stage)"
   set out [open $build_dir/reports/eco_violations.txt w]
   puts $out $markers
@@ -134,12 +99,7 @@ if {[llength $added]} {
   global_route -end_incremental
 }
 
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
-}
+set open_nets [eco_fix_open_nets]
 puts "eco: [llength $open_nets] signal nets without wires"
 if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
 save_stage eco

@@ -1,0 +1,166 @@
+# Procedures of the top's last ECO stages (eco_fix_slew, eco_fix_setup, eco_fix_shift, eco_fix),
+# which repair on the routed layout after the threshold-voltage swaps of eco_setup, eco_hold and
+# eco_slew. Each of the first three stages edits the netlist, legalizes what it added or resized
+# with every other cell locked, takes the wires away from each net that it changed, and gives
+# those nets a new global route. The last one also frees the nets of the route stage's markers
+# and runs the detailed router once for all of them.
+source [file dirname [info script]]/../lib.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/parasitics.tcl
+
+# one mode and the corners of this session, on the extracted layout of the stage before
+proc eco_fix_load {from mode} {
+  global corners build_dir
+  load_corners $from
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_parasitics_model
+  set_propagated_clock [all_clocks]
+  read_layout_parasitics $from
+  # read once without a corner, the SPEF reaches only the first corner's delay calculation
+  if {[llength $corners] > 1} {
+    foreach corner $corners { read_spef -corner $corner $build_dir/$from.spef }
+  }
+  routing_layers
+  if {![grt::have_routes]} { flow_fail "no global route in $from.odb" }
+}
+
+proc eco_fix_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+
+# cells with their master, place and status, and each net's pins, before the edits
+proc eco_fix_snapshot {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set nets {}
+  foreach net [$block getNets] { dict set nets [$net getName] [eco_fix_net_pins $net] }
+  return [dict create insts $insts nets $nets]
+}
+
+# New and resized cells are legalized, each with a site clear on either side (r31: a new cell
+# abutting an untouched register left its scan-enable pin without an access point, DRT-1231),
+# while every other cell stays where it is.
+proc eco_fix_legalize {snapshot} {
+  set block [ord::get_db_block]
+  set before [dict get $snapshot insts]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { lappend moved $inst; continue }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { lappend moved $inst }
+  }
+  if {![llength $moved]} { return {} }
+  set names {}
+  foreach inst $moved { dict set names [$inst getName] 1 }
+  set_placement_padding -instances [get_cells [dict keys $names]] -left 1 -right 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_legality
+  return $moved
+}
+
+# Wires are taken away from new nets, from nets that gained or lost a pin, from the nets of every
+# cell that was resized or moved, and from the nets named in extra. Returns the count.
+proc eco_fix_free_wires {snapshot {extra {}}} {
+  set block [ord::get_db_block]
+  set before [dict get $snapshot insts]
+  set pins_before [dict get $snapshot nets]
+  set freed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_fix_net_pins $net]} continue
+    dict set freed $name $net
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set freed [$net getName] $net
+    }
+  }
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set freed $name $net }
+  }
+  dict for {name net} $freed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return [dict size $freed]
+}
+
+# the nets that a router marker report names, with the count of its markers
+proc eco_fix_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set markers 0
+  if {![file exists $report]} { return [list 0 {}] }
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" $line]} { incr markers; continue }
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      set net [$block findNet $source]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $source 1 }
+    }
+  }
+  close $in
+  return [list $markers [dict keys $nets]]
+}
+
+# The router's pass over the freed nets. It can stop with DRT-1231, a pin that it finds no access
+# point for (r26: a merger register's scan-enable pin); that net's wires are taken away too and the
+# router runs again, at most five times, the pins read from its message in this stage's log.
+proc eco_fix_detailed_route {end_iter report log_file} {
+  set block [ord::get_db_block]
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $report
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1} message]} break
+    if {![string match *DRT-1231* $message] || $attempt > 5 || ![file exists $log_file]} { error $message }
+    set in [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+    close $in
+    set freed 0
+    foreach {line pin} $pins {
+      if {[dict exists $cleared $pin]} continue
+      dict set cleared $pin 1
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} { error "DRT-1231 pin $pin: no instance name" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "DRT-1231 pin $pin: no instance $inst_name" }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net eq "NULL"} { error "DRT-1231 pin $pin: no net" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "eco_fix: DRT-1231 on $pin, wires of [$net getName] taken away (attempt $attempt)"
+      incr freed
+    }
+    if {!$freed} { error "DRT-1231 again with no new pin in $log_file: $message" }
+  }
+  return [lindex [eco_fix_marker_nets $report] 0]
+}
+
+# signal nets that have pins to join and no wires, and no global route to give them
+proc eco_fix_open_nets {} {
+  set open_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+  }
+  return $open_nets
+}

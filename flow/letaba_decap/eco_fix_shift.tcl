@@ -1,0 +1,16 @@
+# Fast-corner hold in shift on the routed layout: r37's sign-off missed by 2.5 ps on two endpoints,
+# fab_credit into u_merger.credit_pulse. One corner a session (flow/corners.tcl).
+source [file dirname [info script]]/eco_fix_lib.tcl
+set corners {fast}
+eco_fix_load eco_fix_setup shift
+write_summary eco_fix_shift_unrepaired
+set snapshot [eco_fix_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 2 -verbose
+set moved [eco_fix_legalize $snapshot]
+puts "eco_fix: [llength $moved] cells added or resized"
+puts "eco_fix: [eco_fix_free_wires $snapshot] nets lose their wires"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix_shift.rpt
+write_summary eco_fix_shift
+save_stage eco_fix_shift
+flow_finish
