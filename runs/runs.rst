@@ -426,3 +426,33 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - 221 after the ECO's 12 iterations (1 before), in the merger's fence
      - 246 cells added
+   * - r39
+     - both
+     - a2c6827 (RTL of ffdf59f)
+     - both levels rebuilt from synthesis by ``make handoff`` after the build folder was lost; repeats r36 and r37 to the figure; IR sum over both levels 2.164% and 1.813% (PASS); runs/r39_r41_rebuild_and_eco_fix.rst
+     - -18.5 routed after the SLVT swaps (top)
+     - -0.018
+     - -24.5 at SS before the ECO stages (top)
+     - none
+     - 1 after iteration 30 (top), 0 (partition)
+     - as r36 and r37
+   * - r40
+     - letaba_port
+     - trial of 69131e4's eco_fix scripts on r39's partition, outside the flow
+     - the four eco_fix stages: 1 clock buffer resized, pin swaps, 108 hold buffers at a 3 ps margin
+     - +10.7 after eco_fix_setup
+     -
+     -
+     -
+     - 386 after iteration 0, 0 after iteration 3
+     -
+   * - r41
+     - letaba_decap
+     - 69131e4 with ECO_FIX=1, trial
+     - the eco_fix stages on r39's route: 105 slew buffers and 14 resized cells, one clock buffer resized, setup repaired, 42 and 194 hold buffers on hold misses that nets without wires inflated; the router's pass at 9,622 and 4,164 violations after iterations 0 and 1, restarted by DRT-1231
+     - +5.4 after eco_fix_setup (nets without wires)
+     -
+     - +2.2 at FF in shift after eco_fix_shift
+     -
+     - 4,164 after iteration 1 of the first full attempt
+     - 341 cells added

@@ -113,9 +113,12 @@ proc eco_fix_marker_nets {report} {
   foreach line [split [read $in] \n] {
     if {[string match "violation type:*" $line]} { incr markers; continue }
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    # sources read as inst:NAME, net:NAME or obs:NAME
     foreach source $sources {
-      set net [$block findNet $source]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $source 1 }
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$report: no net $name" }
+      if {![$net isSpecial]} { dict set nets $name 1 }
     }
   }
   close $in
