@@ -429,7 +429,7 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
    * - r39
      - both
      - a2c6827 (RTL of ffdf59f)
-     - both levels rebuilt from synthesis by ``make handoff`` after the build folder was lost; repeats r36 and r37 to the figure; IR sum over both levels 2.164% and 1.813% (PASS); runs/r39_r41_rebuild_and_eco_fix.rst
+     - both levels rebuilt from synthesis by ``make handoff`` after the build folder was lost; repeats r36 and r37 to the figure; IR sum over both levels 2.164% and 1.813% (PASS); runs/r39_r42_rebuild_and_eco_fix.rst
      - -18.5 routed after the SLVT swaps (top)
      - -0.018
      - -24.5 at SS before the ECO stages (top)
@@ -456,3 +456,13 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - 4,164 after iteration 1 of the first full attempt
      - 341 cells added
+   * - r42
+     - letaba_port
+     - trial of the eco_fix stages routing each its own edits, on r39's partition, outside the flow
+     - the four eco_fix stages with a route at the end of each: 1 clock buffer resized, 1 pin swap, 51 hold buffers at a 2 ps margin; one DRT-1231 restart on two scan-enable pins beside no new cell
+     - +0.8 read with every net wired
+     -
+     - +0.1 at FF before the last stage
+     -
+     - 0 after each stage (123 after iteration 0 of the last, 0 after iteration 3)
+     -

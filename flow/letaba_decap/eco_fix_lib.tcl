@@ -1,9 +1,9 @@
 # Procedures of the top's last ECO stages (eco_fix_slew, eco_fix_setup, eco_fix_shift, eco_fix),
 # which repair on the routed layout after the threshold-voltage swaps of eco_setup, eco_hold and
-# eco_slew. Each of the first three stages edits the netlist, legalizes what it added or resized
-# with every other cell locked, takes the wires away from each net that it changed, and gives
-# those nets a new global route. The last one also frees the nets of the route stage's markers
-# and runs the detailed router once for all of them.
+# eco_slew. Each stage edits the netlist, legalizes what it added or resized with every other cell
+# locked, takes the wires away from each net that it changed, and routes those nets globally and
+# in detail before it saves (eco_fix_finish). The first stage also routes again the nets of the
+# route stage's markers.
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/parasitics.tcl
@@ -166,4 +166,26 @@ proc eco_fix_open_nets {} {
     if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
   }
   return $open_nets
+}
+
+# The end of each eco_fix stage: wires are taken away from what the stage changed and from the nets
+# named in extra, those nets get a global and a detailed route, and the stage is saved. Each stage
+# routes its own edits, so that the next one reads extracted parasitics on every net; on r41, where
+# only the last stage routed, the nets freed before it read no parasitics, hold at FF read 176
+# misses where sign-off had found 20, and clk_h read 573.8 ps at SS against 596.3 ps routed.
+proc eco_fix_finish {stage snapshot {extra {}}} {
+  global build_dir
+  puts "eco_fix: [eco_fix_free_wires $snapshot $extra] nets lose their wires"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$stage.rpt
+  set markers [eco_fix_detailed_route 12 $build_dir/reports/${stage}_drc.rpt $build_dir/$stage.log]
+  puts "eco_fix: $markers violations after detailed routing in $stage"
+  set out [open $build_dir/reports/${stage}_violations.txt w]
+  puts $out $markers
+  close $out
+  if {$markers} { puts "FLOW-MISS: $markers routing violations after $stage" }
+  set open_nets [eco_fix_open_nets]
+  puts "eco_fix: [llength $open_nets] signal nets without wires"
+  if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+  save_stage $stage
+  flow_finish
 }

@@ -12,8 +12,4 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 3 -skip_vt_swap -skip_crit_vt_swap -skip_gate_cloning -verbose
 set moved [eco_fix_legalize $snapshot]
 puts "eco_fix: [llength $moved] cells added or resized"
-puts "eco_fix: [eco_fix_free_wires $snapshot] nets lose their wires"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix_setup.rpt
-write_summary eco_fix_setup
-save_stage eco_fix_setup
-flow_finish
+eco_fix_finish eco_fix_setup $snapshot

@@ -9,8 +9,4 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 2 -verbose
 set moved [eco_fix_legalize $snapshot]
 puts "eco_fix: [llength $moved] cells added or resized"
-puts "eco_fix: [eco_fix_free_wires $snapshot] nets lose their wires"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix_shift.rpt
-write_summary eco_fix_shift
-save_stage eco_fix_shift
-flow_finish
+eco_fix_finish eco_fix_shift $snapshot

@@ -45,7 +45,7 @@ puts "eco_fix: $resized clock buffers resized"
 
 set moved [eco_fix_legalize $snapshot]
 puts "eco_fix: [llength $moved] cells added or resized"
-puts "eco_fix: [eco_fix_free_wires $snapshot] nets lose their wires"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix_slew.rpt
-save_stage eco_fix_slew
-flow_finish
+# the route stage's markers: their nets are routed again with this stage's edits
+lassign [eco_fix_marker_nets $build_dir/reports/route_drc.rpt] route_markers marker_nets
+puts "eco_fix: $route_markers markers after the route stage, on nets [join $marker_nets {, }]"
+eco_fix_finish eco_fix_slew $snapshot $marker_nets

@@ -1,4 +1,4 @@
-r39 to r41: both levels rebuilt, and the top's eco_fix stages tried
+r39 to r42: both levels rebuilt, and the top's eco_fix stages tried
 ===================================================================
 
 Figures are at SS with the slow RC unless said; "routed" is the flow's extraction of the detailed route read back as SPEF.
@@ -70,6 +70,18 @@ r41: the eco_fix stages on the top (trial, ECO_FIX=1)
 What r41 shows:
 
 * Each stage but the last reads a layout in which the nets that the stages before it changed have no wires and so no parasitics. The hold misses it repaired were far more than sign-off had found (39 against 2 in shift, 176 against 20 in func), and clk_h read 573.8 ps at SS in eco_fix_setup against 596.3 ps on the whole route, so part of its clock tree had lost its wires. The repairs rest on those figures, and so do the 236 hold buffers.
-* The router's pass starts from some 9,600 violations where r38's 246 buffers gave 527, and a DRT-1231 stop throws an attempt's iterations away.
+* The router's pass starts from some 9,600 violations where r38's 246 buffers gave 527, and a DRT-1231 stop throws an attempt's iterations away. r41 was stopped in its third attempt, at 10,034 violations after iteration 0, to free the cores for r42.
 
 So the stages are to route at the end of each session, so that the next one reads extracted parasitics everywhere, and to handle a DRT-1231 stop without losing the iterations. The flow keeps them out of the final layout until then (ECO_FIX=1 takes them in).
+
+r42: each eco_fix stage routes its own edits (partition)
+--------------------------------------------------------
+
+After r41 each stage ends in ``eco_fix_finish``, which frees, routes globally and in detail and saves, and the first stage routes the route stage's marker nets again. The four scripts ran by hand again on the copy of r39's partition (4 threads, 38 min in all):
+
+* eco_fix_slew: the same clock buffer resized, 2 nets freed; the router stopped once on DRT-1231 at the same two scan-enable pins as in r40 (``u_mac_ingress.entry[14][35]`` and ``u_realigner.u_holdback.data[5][122]``), which no new cell stands beside, so the stop comes from the router's reading of the routed partition itself; routed clean after the restart
+* eco_fix_setup: read +0.8 ps with every net wired; one pin swap, 2 nets freed, 10 and 0 violations after iterations 0 and 1
+* eco_fix_shift: FF hold +3.3 ps, no cell
+* eco_fix: FF hold read +0.1 ps (52 endpoints inside the 2 ps margin), 51 hold buffers, 101 nets freed, 123, 20, 15 and 0 violations after iterations 0 to 3; no net without wires
+
+Each stage's own route on the partition took 8 to 10 min, most of it the router's first iteration over the whole layout. The top's run of these stages is next.

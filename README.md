@@ -8,7 +8,7 @@ The picture is the top after placement (run r37, 445.8 x 253.8 um, made by scrip
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record -j 8`, both modes, on commit 082dc78 with r37's build) ended SIGNOFF FAIL with 24 checks passing and wrote the top's rows in runs/signoff.csv. It failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS), clocks (one clock pin at 62.2 ps against 60 ps at TT) and placement, which gives no verdict ('tool:' row); it passed lock, size, design, structure, rtl, equiv, crossings, coverage, bench, mutants, grid, LVS, DRC, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR, levels and goals. Each miss has its row in signoff/pending. The build folder was then lost with the machine, and r39 rebuilt both levels from synthesis by `make handoff` (a2c6827), repeating r36's partition and r37's top to the figure, so r37's sign-off stands for r39; on r39 the IR sum over both levels passes (2.164% on VDD, 1.813% on VSS). The top's scripted ECO stages for the misses that the threshold-voltage swaps leave (eco_fix, 69131e4) ran once on the top as a trial (r41) and are not in its final layout yet: see Open items and runs/r39_r41_rebuild_and_eco_fix.rst. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
+The design is **not signed off**. The partition `letaba_port` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` on the current RTL (ffdf59f) went from synthesis to GDS by `make` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (`signoff run --record -j 8`, both modes, on commit 082dc78 with r37's build) ended SIGNOFF FAIL with 24 checks passing and wrote the top's rows in runs/signoff.csv. It failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS), clocks (one clock pin at 62.2 ps against 60 ps at TT) and placement, which gives no verdict ('tool:' row); it passed lock, size, design, structure, rtl, equiv, crossings, coverage, bench, mutants, grid, LVS, DRC, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR, levels and goals. Each miss has its row in signoff/pending. The build folder was then lost with the machine, and r39 rebuilt both levels from synthesis by `make handoff` (a2c6827), repeating r36's partition and r37's top to the figure, so r37's sign-off stands for r39; on r39 the IR sum over both levels passes (2.164% on VDD, 1.813% on VSS). The top's scripted ECO stages for the misses that the threshold-voltage swaps leave (eco_fix, 69131e4) ran once on the top as a trial (r41) and are not in its final layout yet: see Open items and runs/r39_r42_rebuild_and_eco_fix.rst. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 | item | state | run, commit |
 |---|---|---|
@@ -36,7 +36,7 @@ The design is **not signed off**. The partition `letaba_port` is routed to GDS a
 | top on a clean route (r33) | placed +50.1 ps; after the tree +22.4 ps and hold +10.0 ps, clk_core insertion 544.1 ps; +29.2 ps after repair on the global route; detailed route clean after iteration 12 (36 min, 12 threads); routed -95.7 ps, -70.4 ps after the SLVT swaps; slow-corner hold ECO 79 buffers, router clean after 7 iterations; final setup -70.4 ps and hold +5.5 ps at SS, FF hold -0.1 ps; 58,700 top cells and 12 macros. Sign-off (whole run cut off): routing and LVS PASS; slack, electrical and clocks FAIL (figures above); scan shift 40 of 40 chains on its final netlist; floorplan check passes on its placement | r33, 8658a5e, 7e11679 |
 | top on the registered selects (r35, r36) | r35's build was lost with the machine in its route's iteration 15. r36 from synthesis: 43,276 cells, placed +70.0 ps, after the tree +24.2 ps and hold +10.1 ps (clk_core insertion 536.2 ps), signal nets' global route without overflow after 26 extra iterations, -32.8 ps at SS after repair on one path (SRAM `u_context_ram1` into its wrapper's register), FF hold +4.9 ps after the global-route hold stages; detailed route 44,856 violations after iteration 0 and 222 after iteration 11 (about 1 h 50 min, against 36 min for r33's whole route), stopped in iteration 12 | r35, r36, ffdf59f |
 | top with 20 um logic columns (r37) and a hold-buffer ECO trial (r38) | r36's 255 router markers after iteration 10 lay at the two ends of the key bank 0 column (runs/r36_route_drc.png). r37: placed +8.4 ps, after the tree +25.6 ps and hold +10.0 ps (clk_core insertion 552.2 ps), signal nets' global route without overflow after 14 extra iterations (11 min), +30.6 ps after repair; detailed route 38,126 violations after iteration 0, 4 after iteration 16 and 1 after iteration 30 (2 h 20 min, 12 threads); routed -98.4 ps and hold -24.5 ps at SS, -18.5 ps after 405 SLVT swaps; final hold -5.3 ps at SS and -14.3 ps at FF after 452 slower-flavour swaps; sign-off as in the paragraph above; scan shift 48 of 48 chains on its final netlists; own checks in Open items. r38, the slow-corner ECO allowed to add 246 hold buffers on r37's route: 221 router violations left in the merger's fence, not in the flow | r37, r38, e38270e |
-| both levels rebuilt (r39), eco_fix stages tried (r40, r41) | r39: `make handoff` from synthesis after the build folder was lost, both levels to the figure of r36 and r37 (top: placed +8.4 ps, routed one marker after iteration 30, -18.5 ps after the SLVT swaps). r40: the eco_fix scripts on r39's partition outside its flow, 108 hold buffers routed clean after 3 iterations. r41: the eco_fix stages on r39's top with ECO_FIX=1: 105 slew buffers, setup +5.4 ps, 236 hold buffers on misses that nets without wires inflated, the router's pass at 4,164 violations after iteration 1 and restarted by DRT-1231 | r39, r40, r41, a2c6827, 69131e4 |
+| both levels rebuilt (r39), eco_fix stages tried (r40 to r42) | r39: `make handoff` from synthesis after the build folder was lost, both levels to the figure of r36 and r37 (top: placed +8.4 ps, routed one marker after iteration 30, -18.5 ps after the SLVT swaps). r40: the eco_fix scripts on r39's partition outside its flow, 108 hold buffers routed clean after 3 iterations. r41: the eco_fix stages on r39's top with ECO_FIX=1: 105 slew buffers, setup +5.4 ps, 236 hold buffers on misses that nets without wires inflated, the router's pass at 4,164 violations after iteration 1 and restarted by DRT-1231, stopped. r42: the stages routing each its own edits, on r39's partition, clean after each stage (51 hold buffers in the last) | r39 to r42, a2c6827, 69131e4, 9dc1ba0 |
 
 Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r36, the top's from r37), written by `signoff run --record`.
 
@@ -89,7 +89,7 @@ Other open items, each also in signoff/pending where sign-off can name it:
 * Electrical at sign-off on r37: 388 pins over the 0.32 ns slew limit at SS (288 at TT, 339 at FF), worst 0.464 ns; no capacitance item fails. Clocks on r37: one clock pin at 62.2 ps against 60 ps at TT (`u_reg_ring.hold_data[92]`).
 * The top's clk_h to clk_core crossing misses its 60 ps target on the four `pin_out_ready` registers: -155.1 ps on r37's final layout (-152.4 ps on r30's); clk_core to clk_h reads -38.5 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
 * Flat timing on r37's sign-off output (scripts/own_checks.sh). In shift, with the partition chains traced to their first register (2746875, run for the first time): setup -18.5 ps at SS (r30: -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7, whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the 579 ps mean of the top's scan_clk registers; scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. In func the script stopped on `scan_in[31]`, whose first register shows no clock in func; it now leaves func chains to the top's own procedure. Run again with that change, in func: setup -18.5 ps and hold -5.3 ps at SS, hold -14.3 ps at FF, as at the top alone, and the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps).
-* The top's eco_fix stages (flow/letaba_decap/eco_fix_*.tcl, 69131e4) repair slew, setup, hold in shift and hold in func on the routed layout after the threshold-voltage swaps and route every net they free, with the route stage's markers, in one pass; `make ECO_FIX=1` takes them into the top's final layout, and the flow leaves them out until a run closes with them. Their first top run (r41) showed two faults: each stage but the last reads nets that the stages before it freed with no parasitics, which gave 176 hold misses at FF in func where sign-off found 20 and 236 hold buffers; and a DRT-1231 stop starts the router again from iteration 0 (9,622 violations after it). Each stage is to route what it freed before the next reads the layout. The marker report's `net:` prefix, which r41 misread, is mended.
+* The top's eco_fix stages (flow/letaba_decap/eco_fix_*.tcl, 69131e4) repair slew, setup, hold in shift and hold in func on the routed layout after the threshold-voltage swaps and route every net they free, with the route stage's markers, in one pass; `make ECO_FIX=1` takes them into the top's final layout, and the flow leaves them out until a run closes with them. Their first top run (r41) showed two faults: each stage but the last reads nets that the stages before it freed with no parasitics, which gave 176 hold misses at FF in func where sign-off found 20 and 236 hold buffers; and a DRT-1231 stop starts the router again from iteration 0 (9,622 violations after it). Since r41 each stage routes what it freed before the next one reads the layout (eco_fix_finish in flow/letaba_decap/eco_fix_lib.tcl), and the first stage also routes the route stage's marker nets, whose `net:` prefix r41 misread; that change has run on the partition (r42) and not yet on the top. The DRT-1231 restart is still open.
 * About 272,000 placed cells against about 120,000 (4 x 53,472 in the partition, 58,152 at the top in r37).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
