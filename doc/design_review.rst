@@ -145,7 +145,7 @@ The architecture was reviewed before design work by readers who had only the req
    * - DR-27
      - In shift, scan_clk reaches its registers over both levels between 332 and 891 ps (r37). The partitions' chain 7, which shifts on scan_clk inside the partition, starts at a register clocked at 941 ps, while the top times its scan_in port at the 579 ps mean of the top's own scan_clk registers, so flat hold misses by 172.5 ps at SS.
      - high
-     - scan_clk's trunk to the top's clk_h mux and to the four partition pins is to be balanced against the partitions' internal scan_clk path, so that scan_clk meets the 100 ps of every domain and shift hold passes flat. A lockup latch goes only where a chain joins two trees. Open: no run has built it yet.
-     - flat timing in shift (r37); no run since
+     - scan_clk's trunk to the top's clk_h mux and to the four partition pins is to be balanced against the partitions' internal scan_clk path, so that scan_clk meets the 100 ps of every domain and shift hold passes flat. A lockup latch goes only where a chain joins two trees. On r44 the top's clk_h registers took scan_clk at a mean of 480.2 ps and the partitions' chain 7 registers at 676 to 703 ps, so flat shift hold missed by 32.3 ps at SS on ``scan_in[31]``. The top's own sign-off does not see it, because the partition's timing views are written in func, where the scan inputs are timed against clk_core's mean. The balance needs the partitions' shift insertion written with their views and a delay stage on the top's branch to the clk_h mux. Open: no run has built it yet.
+     - flat timing in shift (r37, r44)
 
 The static IR drop estimate at the top (1.6 to 1.9% with feed points on a 40 um pitch) leaves little margin under its 2.0% share. It is a risk for the power grid, not a fault.

@@ -60,8 +60,8 @@ endef
 $(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold,eco_slew))
 $(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS),grt_signal,$(FINAL_FROM_letaba_decap)))
 
-# The top's last ECO stages, on the layout that the threshold-voltage swaps left: slew, setup,
-# hold in shift and hold in func, each routing the nets it freed (flow/letaba_decap/eco_fix_lib.tcl).
+# The top's last ECO stages, on the layout that the threshold-voltage swaps left: slew and clock
+# leaves, setup and hold at SS, hold in func and hold in shift at FF, each routing the nets it freed (flow/letaba_decap/eco_fix_lib.tcl).
 # They are taken into the top's final layout only with ECO_FIX=1 until a run has shown what they
 # do (README, Open items).
 ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_decap/eco_fix_lib.tcl \
@@ -70,10 +70,10 @@ $(TOP)/eco_fix_slew.sha: $(TOP)/eco_slew.odb $(TOP)/route.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_slew.tcl $< $(TOP)/reports/route_drc.rpt)
 $(TOP)/eco_fix_setup.sha: $(TOP)/eco_fix_slew.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_setup.tcl $<)
-$(TOP)/eco_fix_shift.sha: $(TOP)/eco_fix_setup.odb FORCE
-	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_shift.tcl $<)
-$(TOP)/eco_fix.sha: $(TOP)/eco_fix_shift.odb FORCE
+$(TOP)/eco_fix.sha: $(TOP)/eco_fix_setup.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix.tcl $<)
+$(TOP)/eco_fix_shift.sha: $(TOP)/eco_fix.odb FORCE
+	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_shift.tcl $<)
 
 # The top routes its clock nets globally first, then its signal nets around them, and then
 # repairs on that route (flow/letaba_decap/grt_clock.tcl tells why).

@@ -117,6 +117,68 @@ proc eco_fix_scan_enable_nets {} {
   return [dict keys $nets]
 }
 
+# For each router marker between a net and a macro, a strip of routing blockage on the marker's
+# layer, 0.2 um wide, along the macro's nearest edge and 3 um either side of the marker, so that
+# the marker's nets are routed again at a distance from the macro's obstruction. The route stage's
+# last marker on r37, r39 and r44 was an M2 spacing between a wire end and u_context_ram0's
+# obstruction at its pin edge, which 9 to 15 further router iterations did not remove, and
+# routing its net again in r43 moved it 10 um north. Returns the count of strips.
+proc eco_fix_marker_blockages {report} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![file exists $report]} { return 0 }
+  set in [open $report]
+  set lines [split [read $in] \n]
+  close $in
+  set strips 0
+  set macros {}
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} { set macros {}; continue }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set macros {}
+      foreach source $sources {
+        if {![regexp {^inst:(.+)$} $source -> name]} continue
+        set inst [eco_fix_find $block Inst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { lappend macros $inst }
+      }
+      continue
+    }
+    if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer_name]} continue
+    if {![llength $macros]} continue
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "$report: no layer $layer_name" }
+    set cx [expr {round(($bx1 + $bx2) / 2.0 * $dbu)}]
+    set cy [expr {round(($by1 + $by2) / 2.0 * $dbu)}]
+    set width [expr {round(0.2 * $dbu)}]
+    set reach [expr {round(3.0 * $dbu)}]
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set edges [list \
+        [list [expr {abs($cx - [$box xMin])}] west] [list [expr {abs($cx - [$box xMax])}] east] \
+        [list [expr {abs($cy - [$box yMin])}] south] [list [expr {abs($cy - [$box yMax])}] north]]
+      set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+      switch $edge {
+        west  { set r [list [expr {[$box xMin] - $width}] [expr {max([$box yMin], $cy - $reach)}] [$box xMin] [expr {min([$box yMax], $cy + $reach)}]] }
+        east  { set r [list [$box xMax] [expr {max([$box yMin], $cy - $reach)}] [expr {[$box xMax] + $width}] [expr {min([$box yMax], $cy + $reach)}]] }
+        south { set r [list [expr {max([$box xMin], $cx - $reach)}] [expr {[$box yMin] - $width}] [expr {min([$box xMax], $cx + $reach)}] [$box yMin]] }
+        north { set r [list [expr {max([$box xMin], $cx - $reach)}] [$box yMax] [expr {min([$box xMax], $cx + $reach)}] [expr {[$box yMax] + $width}]] }
+      }
+      odb::dbObstruction_create $block $layer {*}$r
+      puts "eco_fix: routing blockage on $layer_name at [lmap v $r { expr {$v / double($dbu)} }] um, the $edge edge of [$inst getName]"
+      incr strips
+    }
+  }
+  return $strips
+}
+
+# A router report writes bus bits bare where the database keeps them escaped.
+proc eco_fix_find {block kind name} {
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} { set object [$block find$kind [string map [list {[} {\[} {]} {\]}] $name]] }
+  return $object
+}
+
 # the nets that a router marker report names, with the count of its markers
 proc eco_fix_marker_nets {report} {
   set block [ord::get_db_block]
@@ -130,7 +192,7 @@ proc eco_fix_marker_nets {report} {
     # sources read as inst:NAME, net:NAME or obs:NAME
     foreach source $sources {
       if {![regexp {^net:(.+)$} $source -> name]} continue
-      set net [$block findNet $name]
+      set net [eco_fix_find $block Net $name]
       if {$net eq "NULL"} { error "$report: no net $name" }
       if {![$net isSpecial]} { dict set nets $name 1 }
     }
@@ -165,6 +227,9 @@ proc eco_fix_detailed_route {end_iter report log_file} {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       puts "eco_fix: DRT-1231 on $pin, wires of [$net getName] taken away (attempt $attempt)"
+      set out [open $::build_dir/reports/drt1231_pins.txt a]
+      puts $out $pin
+      close $out
       incr freed
     }
     if {!$freed} { error "DRT-1231 again with no new pin in $log_file: $message" }
@@ -188,8 +253,33 @@ proc eco_fix_open_nets {} {
 # routes its own edits, so that the next one reads extracted parasitics on every net; on r41, where
 # only the last stage routed, the nets freed before it read no parasitics, hold at FF read 176
 # misses where sign-off had found 20, and clk_h read 573.8 ps at SS against 596.3 ps routed.
-proc eco_fix_finish {stage snapshot {extra {}}} {
+proc eco_fix_finish {stage snapshot {extra {}} {moved {}}} {
   global build_dir
+  # a stage that changed nothing keeps the routed layout as it is
+  if {![llength $moved] && ![llength $extra]} {
+    puts "eco_fix: $stage changed nothing, and routes nothing"
+    set out [open $build_dir/reports/${stage}_violations.txt w]
+    puts $out 0
+    close $out
+    save_stage $stage
+    flow_finish
+    return
+  }
+  # the nets of pins that stopped an earlier ECO route with DRT-1231 are routed again at once
+  set stopped {}
+  if {[file exists $build_dir/reports/drt1231_pins.txt]} {
+    set in [open $build_dir/reports/drt1231_pins.txt]
+    foreach pin [split [read $in] \n] {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} continue
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net ne "NULL"} { lappend stopped [$net getName] }
+    }
+    close $in
+  }
+  puts "eco_fix: [llength $stopped] nets of pins that stopped an earlier ECO route"
+  set extra [concat $extra $stopped]
   set scan_enable [eco_fix_scan_enable_nets]
   puts "eco_fix: [eco_fix_free_wires $snapshot [concat $extra $scan_enable]] nets lose their wires, [llength $scan_enable] of them scan-enable nets"
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$stage.rpt
