@@ -14,6 +14,15 @@ proc load_corners {stage} {
   apply_dont_use
 }
 
+# a stage after the clock tree, in one mode, with its clocks propagated
+proc load_timed_stage {stage {mode func}} {
+  load_corners $stage
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_parasitics_model
+  set_propagated_clock [all_clocks]
+}
+
 proc slack_line {stage} {
   global corners
   set fields {}

@@ -7,7 +7,7 @@ set_parasitics_model
 
 # legal placement and design rules before the tree
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair
 legalizer_padding
 detailed_placement
 estimate_parasitics -placement
@@ -17,8 +17,8 @@ write_summary placed
 repair_clock_inverters
 if {[file exists $flow_dir/$level/pre_tree.tcl]} { source $flow_dir/$level/pre_tree.tcl }
 # no non-default rule on the tree, because timing repair on such trees stopped with ODB-0445
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -41,9 +41,10 @@ write_summary constrained
 set setup_margin 20
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+if {[llength $hold_buffers]} { unset_dont_use [get_lib_cells $hold_buffers] }
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
-check_placement
+check_legality
 estimate_parasitics -placement
 write_summary cts
 

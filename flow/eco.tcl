@@ -2,11 +2,7 @@ source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
 set corners {fast}
 
-load_corners eco_setup
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage eco_setup
 source $flow_dir/parasitics.tcl
 read_layout_parasitics eco_setup
 write_summary eco_unrepaired
@@ -16,18 +12,15 @@ write_summary eco_unrepaired
 # so there is no margin.
 set hold_margin 0
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+set before [placement_snapshot]
 
 # Slew within 30 ps of the kit's 320 ps limit at FF. A net whose wire is too long for any driver
 # (r12: a scan enable leaf at 354 ps) has its far half of loads moved behind a buffer at their centre.
 set slew_limit 290
-set_max_transition $slew_limit [current_design]
-set text [capture { report_check_types -max_slew -violators }]
+set violators [slew_violators $slew_limit]
 set_max_transition 320 [current_design]
 set split_nets {}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name $violators {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] && [lsearch -exact $split_nets [get_full_name $net]] < 0} { lappend split_nets [get_full_name $net] }
 }
@@ -64,24 +57,11 @@ foreach name $split_nets {
 }
 
 repair_timing -hold -hold_margin $hold_margin -verbose
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added $inst }
-}
+set added [added_cells $before]
 puts "eco: [llength $added] cells added"
 
 if {[llength $added]} {
-  # untouched cells stay where they are
-  dict for {name status} $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  dict for {name status} $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
-  }
-  check_legality
+  legalize_added $before
 
   # Every signal net is routed again, globally and in detail. Taking up only the wires of the nets
   # that the new cells joined, and of their neighbours, still left pins that the router could not
@@ -97,24 +77,11 @@ if {[llength $added]} {
   global_route -congestion_iterations 30
   file delete -force $build_dir/reports/eco_drc.rpt
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  set markers 0
-  if {[file exists $build_dir/reports/eco_drc.rpt]} {
-    set in [open $build_dir/reports/eco_drc.rpt]
-    foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
-    close $in
-  }
+  set markers [route_markers $build_dir/reports/eco_drc.rpt]
   puts "eco: $markers violations after detailed routing"
   if {$markers} { flow_fail "$markers routing violations after the ECO" }
 }
 
-# every signal net with a driver and a load has wires
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
-}
-puts "eco: [llength $open_nets] signal nets without wires"
-if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+check_open_nets eco
 save_stage eco
 flow_finish

@@ -1,11 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
 set corners {fast}
-load_corners eco
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage eco
 source $flow_dir/parasitics.tcl
 read_layout_parasitics eco
 write_summary eco_hold_unrepaired

@@ -1,11 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
 set corners {slow}
-load_corners route
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage route
 source $flow_dir/parasitics.tcl
 read_layout_parasitics route
 write_summary eco_setup_unrepaired
@@ -34,11 +30,7 @@ for {set round 0} {$round < 20} {incr round} {
       if {![llength $cell]} continue
       set inst [sta::sta_to_db_inst [lindex $cell 0]]
       if {$inst eq "NULL" || $inst eq ""} continue
-      if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
-      set master [[ord::get_db] findMaster $faster]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      incr changed
+      incr changed [swap_vt $inst {[LR]} SL]
     }
   }
   if {!$changed} break
@@ -51,11 +43,8 @@ puts "eco: $swaps cells swapped to SLVT in $round rounds over $paths_seen failin
 # FF against 0.32 ns.
 # in the constraints' unit, ps
 set slew_limit 280
-set_max_transition $slew_limit [current_design]
-set text [capture { report_check_types -max_slew -violators }]
 set drivers {}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators $slew_limit] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {![llength $net]} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -66,11 +55,7 @@ set swapped 0
 foreach name [dict keys $drivers] {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} continue
-  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
-  set master [[ord::get_db] findMaster $faster]
-  if {$master eq "NULL"} continue
-  $inst swapMaster $master
-  incr swapped
+  incr swapped [swap_vt $inst {[LR]} SL]
 }
 puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $swapped swapped to SLVT"
 if {[dict size $drivers] > 1000} { flow_fail "[dict size $drivers] nets near the slew limit: the limit is set wrongly" }

@@ -1,11 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
 set corners {slow typical fast}
-load_corners eco_hold
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage eco_hold
 source $flow_dir/parasitics.tcl
 read_layout_parasitics eco_hold
 # read once without a corner, the SPEF reaches only the first corner's delay calculation
@@ -20,10 +16,7 @@ set slew_limit 300
 set clock_slew_limit 56
 set drivers {}
 foreach {corner limit pins} [list slow $slew_limit * fast $slew_limit * typical $clock_slew_limit */CLK] {
-  set_max_transition $limit [current_design]
-  set text [capture { report_check_types -max_slew -violators -corner $corner }]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach name [slew_violators $limit -corner $corner] {
     if {![string match $pins $name]} continue
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     if {![llength $net]} continue
@@ -45,13 +38,7 @@ foreach {corner limit pins} [list slow $slew_limit * fast $slew_limit * typical 
 }
 if {[dict size $drivers] > 1000} { flow_fail "[dict size $drivers] nets near the slew limit: the limit is set wrongly" }
 set swapped 0
-dict for {name inst} $drivers {
-  if {![regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
-  set master [[ord::get_db] findMaster $faster]
-  if {$master eq "NULL"} continue
-  $inst swapMaster $master
-  incr swapped
-}
+dict for {name inst} $drivers { incr swapped [swap_vt $inst {[LR]} SL] }
 puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $swapped swapped to SLVT"
 
 # A net still near its limit has its registers in RVT, whose clock and scan enable pins have 2 to 3%
@@ -59,10 +46,7 @@ puts "eco: [dict size $drivers] drivers of nets above $slew_limit ps of slew, $s
 # clock pin at 60.5 ps and a scan enable leaf at 325 ps at FF with the drivers already SLVT).
 set registers 0
 foreach {corner limit pins} [list slow 310 * fast 310 * typical 58 */CLK] {
-  set_max_transition $limit [current_design]
-  set text [capture { report_check_types -max_slew -violators -corner $corner }]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach name [slew_violators $limit -corner $corner] {
     if {![string match $pins $name]} continue
     foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
       set inst [[sta::sta_to_db_pin $load] getInst]

@@ -1,11 +1,7 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
-load_corners hold
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage hold
 
 routing_layers
 set congestion $build_dir/reports/congestion.rpt
@@ -23,15 +19,11 @@ set setup_margin 30
 set hold_margin 10
 legalizer_padding
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+reroute_repairs $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+reroute_repairs $congestion
 check_legality
 estimate_parasitics -global_routing
 write_summary grt

@@ -110,6 +110,89 @@ proc routing_layers {} {
   }
 }
 
+# The repair's cells legalized and the changed nets routed again, on the global route that the
+# stage holds; options in args go to the end of the incremental route.
+proc reroute_repairs {congestion args} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$args -congestion_report_file $congestion
+}
+
+# Fast-corner hold repair on the global route. Overflow, met only at the top, is left to the
+# detailed router, whose stage fails on any violation.
+proc repair_hold_on_route {stage margin congestion} {
+  legalizer_padding
+  repair_timing -hold -hold_margin $margin -verbose
+  reroute_repairs $congestion -allow_congestion
+  check_legality
+  estimate_parasitics -global_routing
+  write_summary $stage
+}
+
+# markers in a detailed router's violation report, none where it wrote no report
+proc route_markers {report} {
+  set markers 0
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
+    close $in
+  }
+  return $markers
+}
+
+# pins over a slew limit in ps, which stays set; options in args go to the slew report
+proc slew_violators {limit args} {
+  set_max_transition $limit [current_design]
+  set text [capture { report_check_types -max_slew -violators {*}$args }]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
+}
+
+# cells and their placement status, before an ECO's edits
+proc placement_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+  return $before
+}
+
+proc added_cells {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added $inst }
+  }
+  return $added
+}
+
+# new cells legalized while the untouched ones stay where they are
+proc legalize_added {before} {
+  set block [ord::get_db_block]
+  dict for {name status} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name status} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+  check_legality
+}
+
+# every signal net with a driver and a load has wires
+proc check_open_nets {label} {
+  set open_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+  }
+  puts "$label: [llength $open_nets] signal nets without wires"
+  if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+}
+
 proc extract_layout {} {
   global kit_dir
   # The technology LEF gives the cuts no resistance, and on short nets the vias are most of it, so
@@ -304,15 +387,57 @@ proc limit_vt {vt limit} {
   set swapped 0
   foreach item [lsort -real -decreasing -index 0 $keyed] {
     if {$swapped >= $excess} break
-    set inst [lindex $item 1]
-    regsub "_ASAP7_75t_$tag\$" [[$inst getMaster] getName] _ASAP7_75t_L name
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} continue
-    $inst swapMaster $master
-    incr swapped
+    incr swapped [swap_vt [lindex $item 1] $tag L]
   }
   puts [format "vt: %s %.1f%% of %d cells, limit %.0f%%, %d swapped to LVT" $vt \
     [expr {100.0 * ([llength $keyed] - $swapped) / max($total, 1)}] $total [expr {100 * $limit}] $swapped]
+}
+
+# A cell to another threshold flavour, which keeps footprint, pins and wires: the tag that from
+# matches becomes to. Returns 1 if swapped, 0 where the name does not match or the kit has no such
+# cell.
+proc swap_vt {inst from to} {
+  if {![regsub "_ASAP7_75t_$from\$" [[$inst getMaster] getName] _ASAP7_75t_$to name]} { return 0 }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  return 1
+}
+
+# The flop of a divided clock, found back from its mux through the buffers and inverters between
+# them, at most four. Returns the flop's clock pin and the cells between, nearest the mux first.
+proc trace_divider {mux_cell clock} {
+  set pin [get_pins $mux_cell/A1]
+  set divider {}
+  set between {}
+  for {set depth 0} {$depth < 4 && $divider eq ""} {incr depth} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin]} { set divider $clock_pin; break }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    lappend between $cell
+    if {[llength $pin] != 1} { error "$clock divider: [get_full_name $cell] is not a buffer or an inverter" }
+  }
+  if {$divider eq ""} { error "$clock divider: no flop within four cells of the mux" }
+  return [list $divider $between]
+}
+
+# the cells between a divider and its mux made strong, and the mux
+proc strengthen_divider {mux_cell between} {
+  foreach cell $between {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match INV* $master]} { replace_cell $cell INVx6_ASAP7_75t_L }
+    if {[string match BUF* $master]} { replace_cell $cell BUFx6f_ASAP7_75t_L }
+  }
+  replace_cell [get_cells $mux_cell] AO22x2_ASAP7_75t_L
+}
+
+# mean register arrival of a clock at one corner, in ps
+proc clock_mean {clock {corner slow}} {
+  set times {}
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies] $clock] { lappend times [dict get $by_corner $corner] }
+  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 proc um {dbu} { return [expr {$dbu / 1000.0}] }

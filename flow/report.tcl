@@ -2,11 +2,7 @@ source [file dirname [info script]]/lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
 set corners [list $::env(REPORT_CORNER)]
-load_corners final
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage final
 
 source $flow_dir/parasitics.tcl
 read_layout_parasitics final

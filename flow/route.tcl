@@ -15,12 +15,7 @@ set iterations $::env(ROUTE_ITERATIONS)
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/maze.log \
   -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
 
-set markers 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set in [open $build_dir/reports/route_drc.rpt]
-  foreach line [split [read $in] \n] { if {[string match "violation type:*" $line]} { incr markers } }
-  close $in
-}
+set markers [route_markers $build_dir/reports/route_drc.rpt]
 puts "route: $markers violations after detailed routing"
 set out [open $build_dir/reports/route_violations.txt w]
 puts $out $markers

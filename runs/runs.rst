@@ -644,4 +644,4 @@ Other open items, each also in signoff/pending where sign-off can name it:
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
 * The partition's setup margin at sign-off is +0.8 ps (r16): the slew ECO's second routing took 13.4 ps.
-* The flow repeats some lines: the top's global route with repair (flow/letaba_decap/grt.tcl) and the shared one, the top's tree script and the shared one, the two global-route hold sessions, the top's ECO stage (flow/letaba_decap/eco.tcl, which routes again only the nets that its repair touches) and the shared one, the top's fast-corner hold stage (flow/letaba_decap/hold.tcl, which frees the kit's hold buffers) and the shared one, the clk_h divider's tracing in the top's clock script and the shared divided-clock script, and the SLVT swap loops of two ECO stages. They are to be merged at the next rebuild of the partition, whose stage checksums they would change. The top's eco stage and the eco_fix stages share their router loop and net checks (flow/letaba_decap/eco_fix_lib.tcl).
+* The flow's repeated lines were merged in r47. The top's tree and fast-corner hold stages now run the shared flow/cts.tcl and flow/hold.tcl, with the top's tree buffers, its 15% slew margin and the kit's hold buffers set in flow/letaba_decap/setup.tcl. The global route with repair, the two global-route hold sessions, the ECO stages, the tracing of the clk_h and clk_q dividers and the SLVT swaps call shared procedures in flow/lib.tcl and flow/corners.tcl in place of their own copies. r47 rebuilt the partition from synthesis with them (8 threads, 70 min), and its final DEF, netlist, LEF and three Liberty views are identical byte for byte to those of r39's partition, as are every stage summary and the final timing lines at SS and FF (setup +0.8 ps and hold +11.3 ps at SS, hold +0.2 ps at FF). The stage databases from cts on differ in about 110 bytes of internal tables, as two runs of the unchanged cts stage at 4 threads also did, and the SPEF and GDS files differ only in their dates. The top's changed scripts pass a static check inside OpenROAD (every command known, the arguments of each procedure counted) and have not run on the top, whose stage checksums they change. Still repeated: the eco_fix stages' own session opening, open-net check and reading of the slew report (flow/letaba_decap/eco_fix_lib.tcl, eco_fix_slew.tcl), the hold swaps of eco_hold, which step one flavour slower and stop at the first cell swapped on each path, and the two levels' supply grids. The top's eco stage and the eco_fix stages share their router loop and net checks (flow/letaba_decap/eco_fix_lib.tcl).

@@ -146,16 +146,6 @@ foreach clone [$block getInsts] {
   odb::dbNet_destroy $clone_net
 }
 
-# clk_h divider
-# The divider's flop, the cells up to the mux and the mux sit beside the clk_h tree's root, and
-# the flop takes clk_core from the tree buffer nearby whose arrival leaves clk_h just ahead of the
-# clk_core registers. Hung on the clk_core pin from where placement put it, 415 um away, the flop
-# made clk_h 490 ps late (r14).
-proc clock_mean {clock} {
-  set times {}
-  dict for {pin by_corner} [dict get [::clock_arrival::latencies] $clock] { lappend times [dict get $by_corner slow] }
-  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
-}
 # The partitions' registers take clk_core their view's insertion delay after the pin. The trunk
 # and the top's tree are brought level with delay buffers of the tree builder's kind (17 ps each)
 # at the start of whichever is early.
@@ -209,26 +199,14 @@ foreach iterm $::partition_clock_pins {
 }
 puts [format "clock: %d delay buffers, top registers %.1f ps, partition registers %.1f ps" $delays [clock_mean clk_core] [expr {$partition_arrival + $view_insertion}]]
 
+# clk_h divider
+# The divider's flop, the cells up to the mux and the mux sit beside the clk_h tree's root, and
+# the flop takes clk_core from the tree buffer nearby whose arrival leaves clk_h just ahead of the
+# clk_core registers. Hung on the clk_core pin from where placement put it, 415 um away, the flop
+# made clk_h 490 ps late (r14).
 set mux_cell u_clock_reset.u_clk_h_mux.u_cell
-set pin [get_pins $mux_cell/A1]
-set divider {}
-set between {}
-for {set depth 0} {$depth < 4 && $divider eq ""} {incr depth} {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-  if {[llength $clock_pin]} { set divider $clock_pin; break }
-  set pin [get_pins -of_objects $cell -filter "direction == input"]
-  lappend between $cell
-  if {[llength $pin] != 1} { error "clk_h divider: [get_full_name $cell] is not a buffer or an inverter" }
-}
-if {$divider eq ""} { error "clk_h divider: no flop within four cells of the mux" }
-foreach cell $between {
-  set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {[string match INV* $master]} { replace_cell $cell INVx6_ASAP7_75t_L }
-  if {[string match BUF* $master]} { replace_cell $cell BUFx6f_ASAP7_75t_L }
-}
-replace_cell [get_cells $mux_cell] AO22x2_ASAP7_75t_L
+lassign [trace_divider $mux_cell clk_h] divider between
+strengthen_divider $mux_cell $between
 # the divider's own next-state gate moves with it, and the flop is made strong: with the gate
 # left where placement put it, 160 um away, the flop took 450 ps from its clock to the mux (r14)
 set divider_cell [get_cells -of_objects $divider]

@@ -13,11 +13,7 @@ source $flow_dir/letaba_decap/eco_fix_lib.tcl
 # carries the slow latency up to its divider at the fast corner as well (flow/corners.tcl).
 set corners {slow}
 
-load_corners eco_setup
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage eco_setup
 source $flow_dir/parasitics.tcl
 read_layout_parasitics eco_setup
 write_summary eco_unrepaired
@@ -38,8 +34,7 @@ if {$route_violations} {
 }
 
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+set before [placement_snapshot]
 set pins_before {}
 foreach net [$block getNets] { dict set pins_before [$net getName] [eco_fix_net_pins $net] }
 
@@ -52,26 +47,14 @@ global_route -start_incremental
 # from -70.4 to -311.4 ps at SS, and buffers on two clock leaves took clk_core's insertion from
 # 576.1 to 623.4 ps; slew is left to the threshold-voltage swaps of eco_setup and eco_slew.
 repair_timing -hold -hold_margin 5 -verbose
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added $inst }
-}
+set added [added_cells $before]
 puts "eco: [llength $added] cells added"
 
 if {[llength $added]} {
   # New cells keep a site clear on each side. Abutting an untouched register, they left its
   # scan-enable pin without an access point (DRT-1231 on r31's route).
   set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] -left 1 -right 1
-  dict for {name status} $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  dict for {name status} $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
-  }
-  check_legality
+  legalize_added $before
 
   # new nets and nets that lost or gained a pin
   set rerouted 0
@@ -103,8 +86,6 @@ if {[llength $added]} {
   global_route -end_incremental
 }
 
-set open_nets [eco_fix_open_nets]
-puts "eco: [llength $open_nets] signal nets without wires"
-if {[llength $open_nets]} { flow_fail "[llength $open_nets] nets without wires, such as [lrange $open_nets 0 4]" }
+check_open_nets eco
 save_stage eco
 flow_finish

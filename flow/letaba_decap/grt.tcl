@@ -3,11 +3,7 @@
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
-load_corners grt_signal
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage grt_signal
 routing_layers
 if {![grt::have_routes]} { error "no global route in grt_signal.odb" }
 set congestion $build_dir/reports/congestion.rpt
@@ -26,21 +22,17 @@ legalizer_padding
 # 26 of the 38 pins over 320 ps of slew at SS were scan-enable pins. The scan controls are freed
 # for this repair, as in flow/place.tcl, and the constraints read again after it.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 15
+repair_design {*}$design_repair
 read_constraints func
 set_propagated_clock [all_clocks]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+reroute_repairs $congestion -allow_congestion
 estimate_parasitics -global_routing
 # Bounded: on r22's route the worst slack stood at -287 ps from iteration 780 to 2,810 (50 min)
 # while the total crept down, so the repair stops after 1,500 iterations and leaves the rest to
 # the reports.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+reroute_repairs $congestion -allow_congestion
 check_legality
 estimate_parasitics -global_routing
 write_summary grt

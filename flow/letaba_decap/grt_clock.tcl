@@ -9,11 +9,7 @@
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
-load_corners hold
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage hold
 routing_layers
 
 # the router skips special nets, so the signal nets are marked special while the clock routes

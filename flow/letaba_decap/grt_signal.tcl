@@ -7,11 +7,7 @@
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
-load_corners grt_clock
-set ::clock_tree_built 1
-read_constraints func
-set_parasitics_model
-set_propagated_clock [all_clocks]
+load_timed_stage grt_clock
 routing_layers
 set_global_routing_layer_adjustment M4-$top_layer 0.07
 

@@ -74,6 +74,24 @@ set port_buffer BUFx4_ASAP7_75t_L
 # sparse enough to go without.
 set placement_padding 0
 
+# clock tree and repair
+# Slew is repaired 15% under the limit before the tree and on the global route, because r37's
+# routed layout had 388 pins over it at sign-off.
+set design_repair {-slew_margin 15}
+# The top's tree spans the die from a pin on its west edge, so it is built of SLVT buffers. The
+# tree builder is kept from moving its H-tree nodes off the SRAMs itself: it moved them to the
+# row's ends, up to 119 um from their leaf buffers, and the top's registers took clk_core from 523
+# to 633 ps (r18). Left where they fall, the nodes are legalized beside the SRAMs, and the
+# registers span 540 to 604 ps.
+set tree_root_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_options {-no_obstruction_aware}
+# Hold repair after the tree and at the fast corner may use the kit's hold buffers (HB1xp67 to
+# HB4xp67). With plain buffers only, the top took 7,016 in the fast-corner stage and 10,392 in
+# all, and they crowded M2 and M4 where the detailed router then stalled (r18). With them that
+# stage took 2,211 (trial on r19's placement).
+set hold_buffers {*/HB*xp67_ASAP7_75t_*}
+
 # scan
 set scan_chains 8
 set scan_enable scan_en

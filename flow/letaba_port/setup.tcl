@@ -22,6 +22,13 @@ set top_layer M6
 set max_wire_length 150
 set port_buffer BUFx4_ASAP7_75t_L
 
+# clock tree and repair
+set design_repair {}
+set tree_root_buffer BUFx12_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_options {}
+set hold_buffers {}
+
 # scan
 set scan_chains 8
 set scan_enable scan_en
