@@ -6,8 +6,8 @@ ROUTE_THREADS := 12
 # after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each.
 ROUTE_ITERATIONS_letaba_port := 12
 ROUTE_ITERATIONS_letaba_decap := 30
-# ECO_FIX=1 takes the top's eco_fix stages into its final layout (flow/route.mk)
-ECO_FIX ?= 0
+# the top's final layout takes the eco_fix stages (flow/route.mk); ECO_FIX=0 leaves them out
+ECO_FIX ?= 1
 FINAL_FROM_letaba_port := eco_slew
 FINAL_FROM_letaba_decap := $(if $(filter 1,$(ECO_FIX)),eco_fix_shift,eco_slew)
 KIT := /opt/orfs/flow/platforms/asap7

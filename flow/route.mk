@@ -60,10 +60,10 @@ endef
 $(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold,eco_slew))
 $(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS),grt_signal,$(FINAL_FROM_letaba_decap)))
 
-# The top's last ECO stages, on the layout that the threshold-voltage swaps left: slew and clock
-# leaves, setup and hold at SS, hold in func and hold in shift at FF, each routing the nets it freed (flow/letaba_decap/eco_fix_lib.tcl).
-# They are taken into the top's final layout only with ECO_FIX=1 until a run has shown what they
-# do (README, Open items).
+# The top's last ECO stages, on the layout that the threshold-voltage swaps left: clock leaves and
+# the route stage's markers, setup and hold at SS, hold in func and in shift at FF, each routing
+# the nets it freed (flow/letaba_decap/eco_fix_lib.tcl). r46 took the top's hold to a pass at
+# every corner with them.
 ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_decap/eco_fix_lib.tcl \
   flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc
 $(TOP)/eco_fix_slew.sha: $(TOP)/eco_slew.odb $(TOP)/route.odb FORCE

@@ -496,6 +496,26 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      -
      - routing and DRC PASS at sign-off
      - 111.024 x 111.240
+   * - r46
+     - letaba_decap
+     - 2c73ca6 (r44's routed layout)
+     - the reworked eco_fix stages on r44's top, to GDS; whole sign-off (runs/r46_r47_eco_fix_and_flow_merge.rst)
+     - +8.0 (flow's final report)
+     - 0
+     - +2.8 at SS, +2.0 at FF (flow's final report)
+     -
+     - 1 marker (2 violations) after eco_fix_shift, on the SRAM edge of r44's
+     - 445.824 x 253.800
+   * - r47
+     - letaba_port
+     - 2fc2247
+     - the partition from synthesis to GDS with the flow's repeated lines merged; final DEF, netlist, LEF and views identical to r39's
+     - +0.8 (flow's final report)
+     - 0
+     - +0.2 at FF (flow's final report)
+     -
+     - 0
+     - 111.024 x 111.240
 
 Results by run
 --------------
@@ -503,6 +523,8 @@ Results by run
 The design is **not signed off**. The partition ``letaba_port`` is routed to GDS and signed off: r36 rebuilt it from synthesis on the current RTL and flow, its layout repeating r16's to the figure, and its whole sign-off run ended SIGNOFF PASS (26 checks; setup +0.8 ps, hold +0.2 ps). The top ``letaba_decap`` on the current RTL (ffdf59f) went from synthesis to GDS by ``make`` in r37, with its logic columns widened from 14 to 20 um (e38270e), since r36's router violations all lay at the ends of one column. The detailed route ended with one marker after its bound of 30 iterations (2 h 20 min), and the ECO swaps took setup from -98.4 to -18.5 ps at SS (runs/r37_wide_columns.rst). Its whole sign-off run (``signoff run --record -j 8``, both modes, on commit 082dc78 with r37's build) ended SIGNOFF FAIL with 24 checks passing and wrote the top's rows in runs/signoff.csv. It failed routing (the router's one marker), slack (setup -18.5 ps at SS on one clock-gate enable; hold -5.3 ps at SS and -14.3 ps at FF on merger lane registers, since the slow-corner hold ECO adds no cells to a route with a marker), electrical (388 pins over the slew limit at SS), clocks (one clock pin at 62.2 ps against 60 ps at TT) and placement, which gives no verdict ('tool:' row); it passed lock, size, design, structure, rtl, equiv, crossings, coverage, bench, mutants, grid, LVS, DRC, gate simulation (20 of 20), parasitics, corners, power, macros, constrained, exceptions, sdc, IR, levels and goals. Each miss has its row in signoff/pending. The build folder was then lost with the machine, and r39 rebuilt both levels from synthesis by ``make handoff`` (a2c6827), repeating r36's partition and r37's top to the figure, so r37's sign-off stands for r39; on r39 the IR sum over both levels passes (2.164% on VDD, 1.813% on VSS). The top's scripted ECO stages for the misses that the threshold-voltage swaps leave (eco_fix, 69131e4) ran once on the top as a trial (r41) and are not in its final layout yet: see Open items and runs/r39_r42_rebuild_and_eco_fix.rst. The figures below name their run; the top's from r33 and r30 are on the RTL before ffdf59f.
 
 r45 repeated the partition's whole sign-off run on r39's layout, on commit 5c7481f, and ended SIGNOFF PASS with 27 checks (setup +0.8 ps, hold +0.2 ps).
+
+r46 ran the reworked eco_fix stages on r44's routed top (commit 2c73ca6). Its whole sign-off run passes slack at every corner in both modes for the first time, and leaves electrical (39 slew pins at SS), clocks (3 pins at 78.5 ps at TT), routing (one marker at ``u_context_ram0``'s south-west corner) and placement ('tool:' row) open; the partition's run repeated on r46's build ended SIGNOFF PASS (runs/r46_r47_eco_fix_and_flow_merge.rst). r47 merged the flow's repeated lines and rebuilt the partition with them to the same bytes.
 
 .. list-table::
    :header-rows: 1

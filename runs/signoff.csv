@@ -1,19 +1,19 @@
 name,figure,value
 letaba_decap,bench_block_cycles,14
-letaba_decap,cell_area_um2,9384.58
+letaba_decap,cell_area_um2,9394.49
 letaba_decap,core_area_um2,112396
 letaba_decap,die_area_um2,113150
 letaba_decap,excepted_endpoints,9080
 letaba_decap,exceptions,18
-letaba_decap,hold_slack_ns,-0.00301
+letaba_decap,hold_slack_ns,0.000918
 letaba_decap,max_delays_ns,0.888888
 letaba_decap,multicycles,7
 letaba_decap,period_ns,0.888888
-letaba_decap,power_mw,97.6387
-letaba_decap,setup_slack_ns,0.000852
+letaba_decap,power_mw,97.6894
+letaba_decap,setup_slack_ns,0.008024
 letaba_decap,synth_cells,43265
 letaba_decap,timed_endpoints,55624
-letaba_decap,wire_length_um,1.27301e+06
+letaba_decap,wire_length_um,1.27321e+06
 letaba_port,bench_block_cycles,14
 letaba_port,cell_area_um2,7856.16
 letaba_port,core_area_um2,12111.4

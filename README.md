@@ -2,15 +2,17 @@
 
 Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each port takes MACsec frames (IEEE 802.1AE, GCM-AES-256 and GCM-AES-XPN-256) or IPsec ESP packets (AES-256-GCM, also inside UDP on port 4500) from its MAC, checks the ICV and the 64-bit replay window, strips the security headers, ICV and padding, and the four ports' plaintext is merged onto one 256-bit fabric bus. The block is built in ASAP7 at 1.125 GHz at the SS corner (0.63 V, 100 C) as a port partition (`letaba_port`, hardened once and placed four times) under a top (`letaba_decap`) that holds the SA tables in eight SRAMs. The partition measures 111.024 x 111.240 um and the die 445.824 x 253.800 um, with the four partitions along its south edge. Both outlines follow from the placed partition at 58% utilization (specification, Floorplan).
 
-<img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r44">
+<img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r46">
 
-The picture is the routed top of r44 (M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout. The routed partition (r13) is in runs/letaba_port_final.png and the placed top (r37) in runs/letaba_decap_place.png.
+The picture is the routed top of r46 (M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout. The routed partition (r13) is in runs/letaba_port_final.png and the placed top (r37) in runs/letaba_decap_place.png.
 
 ## Status
 
-The design is **not signed off**. The partition `letaba_port` is signed off: its whole sign-off run ended SIGNOFF PASS in r36 and again, on the same layout streamed anew, in r45 (commit 5c7481f) and in r44's build (commit 7ba5c05), each with 27 checks passed (setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` is not signed off. r44 rebuilt it from the floorplan with the SRAMs' pin edges kept clear, a taller merger fence and slew repaired with margin before routing, and its whole sign-off run (`signoff run --record -j 12` on commit 7ba5c05, r44's build) ended SIGNOFF FAIL with 23 checks passing. levels failed only because the partition's GDS had been streamed again since r45, and passed once the partition's run was repeated on it. Open are slack (setup passes; hold -1.0 ps at SS and -3.0 ps at FF on 9 endpoints each), electrical (64 pins over the slew limit at SS, against 388 on r37), clocks (5 clock pins up to 79.4 ps against 60 ps at TT), routing (one router marker at an SRAM's pin edge) and placement, which gives no verdict because of the tool's fault (a 'tool:' row in signoff/pending). The figures and runs are in runs/r43_r45_closure_trials.rst.
+The design is **not signed off**. The partition `letaba_port` is signed off: its whole sign-off run ended SIGNOFF PASS in r36, r45 and again in r46's build (commit 2c73ca6, 26 checks passed; setup +0.8 ps, hold +0.2 ps). The top `letaba_decap` is not signed off. r46 ran the reworked eco_fix stages (`ECO_FIX=1`) on r44's routed top: clock repeaters on the long leaves, the SS hold misses and the FF hold misses in func and shift each mended by buffers, each stage routing its own edits. Its whole sign-off run (`signoff run --record -j 8` on commit 2c73ca6, r46's build) passes slack at every corner in both modes for the first time (the flow reads setup +8.0 ps and hold +2.8 ps at SS, hold +2.0 ps at FF), and passes DRC, LVS, IR, power and 18 more. Open are electrical (39 pins over the slew limit at SS, against 64 on r44), clocks (3 clock pins at 78.5 ps against 60 ps at TT), routing (one router marker where a net rounds `u_context_ram0`'s south-west corner) and placement, which gives no verdict because of the tool's fault (a 'tool:' row in signoff/pending). The figures and runs are in runs/r46_r47_eco_fix_and_flow_merge.rst.
 
-RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536, and the later changes to the top's RTL, each made for a report of the top's layout, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table, the results by run and the open items in detail in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r36 and r44's build, the top's from r44), written by `signoff run --record`. The build of r44 predates a comment added to the top's constraints afterwards, which changes no constraint.
+The flow's repeated lines were merged after r46 (r47, commit 2fc2247, merged in 35fc3d6). The partition rebuilt with them repeats its layout and views byte for byte; the top's changed stage scripts have not yet run on the top, so r46's figures come from commit 2c73ca6's flow.
+
+RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed since fadc536, and the later changes to the top's RTL, each made for a report of the top's layout, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table, the results by run and the open items in detail in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r36 and r46's build, the top's from r46), written by `signoff run --record`. The build of r44, on which r46 runs, predates a comment added to the top's constraints afterwards, which changes no constraint.
 
 ## Targets
 
@@ -19,28 +21,28 @@ Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | clk_core period, partition | 888.888 ps | setup +0.8 ps and hold +0.2 ps at sign-off, both modes, every corner | r16 (cbb86d3) |
-| clk_core period, top | 888.888 ps | setup passes at every corner (+0.9 ps at SS by the flow's report), hold -1.0 ps at SS, -0.1 ps at TT and -3.0 ps at FF (r44 sign-off). r37: setup -18.5 ps, hold -5.3, -9.0 and -14.3 ps | r44 (7ba5c05), r37 (e38270e) |
+| clk_core period, top | 888.888 ps | setup and hold pass at every corner in both modes at sign-off (flow's report: setup +8.0 ps, hold +2.8 ps at SS, hold +2.0 ps at FF). Flat over both levels (scripts/own_checks.sh): setup +0.8 ps and hold +2.8 ps at SS, hold -2.9 ps at FF on a partition output into the top's out_data[241], a miss. r44: hold -1.0 ps at SS and -3.0 ps at FF | r46 (2c73ca6), r44 (7ba5c05) |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs, sign-off's sdc check passes on the partition | r09 (d13f4b0) |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 (d13f4b0) |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 (6a89cd2) |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | bench (7aeea4e) |
-| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16). Over both levels at SS clk_core 88.1 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.2 ps; in shift scan_clk 324.3 ps, a miss (r44's sign-off output, scripts/own_checks.sh) | r16 (cbb86d3), r44 (7ba5c05) |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 320.9 ps, clk_q 296.9 ps (r16). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.3 ps, clk_q up to 573.9 ps (r44's sign-off output) | r16 (cbb86d3), r44 (7ba5c05) |
-| core-to-divided crossing arrivals | within 60 ps | over both levels at SS clk_core to clk_h 50.6 ps, clk_h to clk_core -13.9 ps, clk_core to clk_q 5.5 ps, clk_q to clk_core -9.1 ps; at FF -43.3, 22.3, -11.0 and 13.9 ps (r44's sign-off output, flat timing). r37: 86.6 and -78.8 ps | r44 (7ba5c05) |
+| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh); in shift scan_clk 324.1 ps, a miss | r16 (cbb86d3), r46 (2c73ca6) |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 320.9 ps, clk_q 296.9 ps (r16). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r16 (cbb86d3), r46 (2c73ca6) |
+| core-to-divided crossing arrivals | within 60 ps | over both levels at SS clk_core to clk_h 48.9 ps, clk_h to clk_core -13.7 ps, clk_core to clk_q 5.5 ps, clk_q to clk_core -9.1 ps; at FF -43.4, 22.3, -11.0 and 13.9 ps (r46's sign-off output, flat timing). r37: 86.6 and -78.8 ps | r46 (2c73ca6) |
 | port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r16). Top worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT, 24.3 ps at FF (sign-off's clocks check, routed layout) | r16 (cbb86d3), r30 (d88b486) |
-| SLVT share | 25% of cells | partition 0.7%, top 3.4%, 1.3% of all 272,439 cells (scripts/own_checks.sh, sign-off output) | r44 (7ba5c05) |
+| SLVT share | 25% of cells | partition 0.7%, top 3.4%, 1.3% of all 272,563 cells (scripts/own_checks.sh, sign-off output) | r46 (2c73ca6) |
 | partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 (cbb86d3) |
 | top channel | 12 um | 11.34 um, north strip 41.82 um (DR-22) | r14 (d4ded06) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.279% per rail; top 1.832% on VDD and 1.747% on VSS; summed 2.111% and 2.026% (scripts/own_checks.sh, ir_sum, on both levels' sign-off output) | r45, r44 (7ba5c05) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.279% per rail; top 1.832% on VDD and 1.747% on VSS; summed 2.111% and 2.026% (scripts/own_checks.sh, ir_sum, on both levels' sign-off output) | r46 (2c73ca6) |
 | placed cells | about 120,000 (estimate: 26,000 a partition, 16,000 at the top) | 272,439: 4 x 53,472 partition (r36) and 58,551 top (r44, scripts/own_checks.sh's count), from 4 x 44,643 + 43,265 = 221,837 synthesized (r39); corrected plan in the specification (Units) | r36 (ffdf59f), r44 (7ba5c05), r39 (a2c6827) |
 
 ## Open items
 
 Every miss of the top's sign-off has its row in signoff/pending with its figures, and runs/runs.rst (Open items in detail) gives the runs behind each.
 
-* The top's sign-off on r44 misses hold by 1.0 ps at SS and 3.0 ps at FF (the slow-corner hold ECO adds no cells to a route with a marker left), finds 64 pins over the slew limit at SS, 5 clock pins over 60 ps at TT and one router marker at `u_context_ram0`'s pin edge. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top.
-* Over both levels (scripts/own_checks.sh on r44's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, shift hold misses by 32.3 ps at SS into the partitions' chain 7, and scan_clk spreads over 324.3 ps, since its net gets no tree of its own. clk_core's skew (88.1 ps) and every core-to-divided crossing (worst 50.6 ps) now pass.
-* The top's eco_fix stages (`make ECO_FIX=1`) stay out of the flow: on r39's top (r43) their slew repair on the routed layout took setup to -134.6 ps and the resizer stopped in eco_fix_setup.
+* The top's sign-off on r46 finds 39 pins over the slew limit at SS (placement's repair buffers driving one load 75 to 101 um away, and three high-fanout nets), 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, which its repeater did not bring down, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. A trial outside the flow that split that net with a buffer at the corner routed clean in two iterations; it is to go into the eco_fix stages. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top.
+* Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, and in shift hold misses by 32.1 ps at SS into the partitions' chain 7 and scan_clk spreads over 324.1 ps, since its net gets no tree of its own and the partition's views are written in func (design review DR-27). clk_core's skew (86.7 ps) and every core-to-divided crossing (worst 48.9 ps) pass.
+* The top's stage scripts changed by the merge of the flow's repeated lines (r47) have not run on the top.
 
 Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three are killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench. The fourth has no legal killing test.
 
@@ -61,7 +63,7 @@ bash .ci/run
 
 It runs `signoff run --only lock,design,bench` and `--only coverage` on both levels, the unit benches, the divider phase simulation on the RTL, the mutants of both levels, the flow of both levels through global placement on placement views of the partition (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check on both placed levels, and `signoff run --early` on both placed levels.
 
-Outside CI, `make` builds both levels to GDS with their hand-off views (GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC and pin order, under build/handoff), `make signoff` adds the sign-off runs of both levels and `make checks`, which runs the project's own checks: flat timing of both levels at SS and FF in both modes with the clock figures, the SLVT share, the IR sum, the scan shift, four-state and divider phase simulations, `make pin-order`, and the floorplan check on the routed layouts. `make pin-order` writes each level's pin order from its routed layout (scripts/pin_order.tcl) and fails when it differs from doc/pins_letaba_port.csv or doc/pins_letaba_decap.csv. `make model` runs the Murphi models. `make ECO_FIX=1` takes the top's eco_fix stages into its final layout.
+Outside CI, `make` builds both levels to GDS with their hand-off views (GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC and pin order, under build/handoff), `make signoff` adds the sign-off runs of both levels and `make checks`, which runs the project's own checks: flat timing of both levels at SS and FF in both modes with the clock figures, the SLVT share, the IR sum, the scan shift, four-state and divider phase simulations, `make pin-order`, and the floorplan check on the routed layouts. `make pin-order` writes each level's pin order from its routed layout (scripts/pin_order.tcl) and fails when it differs from doc/pins_letaba_port.csv or doc/pins_letaba_decap.csv. `make model` runs the Murphi models. The top's final layout takes the eco_fix stages (`ECO_FIX=0` leaves them out).
 
 ## Tools
 
