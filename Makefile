@@ -1,10 +1,11 @@
 THREADS := 8
 # The detailed router runs on its own with more threads; pinned, so that a rerun repeats.
 ROUTE_THREADS := 12
-# Detailed router iterations, a bound a level: the partition reaches zero in 6. With the merger's
+# Detailed router iterations, a bound a level: the partition reached zero in 6 on the RTL before its
+# repairs, and still had 897 after 12 on the repaired RTL (r50). With the merger's
 # fence taking its cones, the top's route had 358 violations after iteration 8 (r30) and none
 # after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each.
-ROUTE_ITERATIONS_letaba_port := 12
+ROUTE_ITERATIONS_letaba_port := 20
 ROUTE_ITERATIONS_letaba_decap := 30
 # the top's final layout takes the eco_fix stages (flow/route.mk); ECO_FIX=0 leaves them out
 ECO_FIX ?= 1

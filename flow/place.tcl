@@ -10,7 +10,16 @@ if {[info exists routability_driven] && $routability_driven} {
   routing_layers
   lappend place_options -routability_driven
 }
+set partial_blockages {}
+if {[info exists place_partial_blockages]} {
+  foreach box $place_partial_blockages {
+    lassign $box x1 y1 x2 y2 percent
+    lappend partial_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $percent]
+  }
+}
 global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
+# the blockages steer global placement only; legalization and repair see the whole core
+foreach blockage $partial_blockages { odb::dbBlockage_destroy $blockage }
 source $flow_dir/stitch.tcl
 global_connect
 

@@ -20,9 +20,11 @@ set top_layer M6
 
 # placement
 set max_wire_length 150
-# r50's placement packed realigner holdback stages at the east edge (178 scan flops and 509 inverters
-# in 13 x 14 um), where 830 of the detailed route's 897 markers stayed after 12 iterations
-set routability_driven 1
+# The realigner's holdback (a shift register of 18 stages of 146 bits, each stage on its own gated
+# clock) is placed along the east edge, x 88 um and up. Spread there at the placer's uniform density,
+# its data nets and 18 overlapping stage clock trees left 830 detailed-route markers in one 10 um box.
+# A partial blockage holds global placement in that strip to 60% (x1 y1 x2 y2 in um, percent).
+set place_partial_blockages {{88.0 0.54 110.484 110.7 60}}
 set port_buffer BUFx4_ASAP7_75t_L
 
 # clock tree and repair
