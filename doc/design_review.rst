@@ -110,7 +110,7 @@ The architecture was reviewed before design work by readers who had only the req
    * - DR-20
      - With moves of one level, 4.9% of random sets of 512 keys ended FULL before the 512th install.
      - high
-     - An INSERT moves entries up to two levels, which leaves about 1 in 10,000 sets FULL.
+     - An INSERT moves entries up to two levels, which leaves 7 of 50,000 random sets FULL.
      - ``+test=install``
    * - DR-21
      - A frame of 2,041 to 2,047 bytes takes 256 MAC beats, and the parser's 8-bit beat index wrapped, which stopped the port.
