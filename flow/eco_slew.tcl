@@ -62,5 +62,10 @@ foreach {corner limit pins} [list slow 310 * fast 310 * typical 58 */CLK] {
 }
 puts "eco: $registers registers on nets near the slew limit swapped to RVT"
 
+# The swaps move clock arrivals and data delays by a few ps, so hold at FF is mended again (r52: -1.8 ps
+# on a scan hop from QN to SI after eco_hold had met it). With three corners loaded, a divided clock
+# gets the slow latency up to its divider at FF too, so this may swap more than sign-off needs.
+repair_hold_by_swaps -corner fast
+
 save_stage eco_slew
 flow_finish
