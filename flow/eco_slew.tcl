@@ -1,5 +1,6 @@
 source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/hold_swaps.tcl
 set corners {slow typical fast}
 load_timed_stage eco_hold
 source $flow_dir/parasitics.tcl

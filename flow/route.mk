@@ -28,9 +28,9 @@ $(2)/eco_setup.sha: $(2)/route.odb FORCE
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(wildcard flow/$(1)/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_hold.sha: $(2)/eco.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/final.sha: $(2)/$(7).odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/final.tcl flow/$(1)/setup.tcl $$<)
 
