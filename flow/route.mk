@@ -26,7 +26,7 @@ $(2)/route.sha: $(2)/grt_shift.odb FORCE
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(wildcard flow/$(1)/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(if $(filter letaba_decap,$(1)),flow/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_hold.sha: $(2)/eco.odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
 $(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE
@@ -57,14 +57,14 @@ $(2)/final.stamp: $(2)/final.odb flow/report.tcl flow/corners.tcl flow/parasitic
 	@touch $$@
 endef
 
-$(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold,eco_slew))
+$(eval $(call after_place,letaba_port,$(PORT),flow/letaba_port/clock.tcl,,,hold,$(FINAL_FROM_letaba_port)))
 $(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flow/letaba_decap/clock.tcl,$(TOP_MACRO_LEF),$(TOP_MACRO_GDS),grt_signal,$(FINAL_FROM_letaba_decap)))
 
 # The top's last ECO stages, on the layout that the threshold-voltage swaps left: clock leaves and
 # the route stage's markers, setup and hold at SS, hold in func and in shift at FF, each routing
-# the nets it freed (flow/letaba_decap/eco_fix_lib.tcl). r46 took the top's hold to a pass at
+# the nets it freed (flow/eco_fix_lib.tcl). r46 took the top's hold to a pass at
 # every corner with them.
-ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_decap/eco_fix_lib.tcl \
+ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/eco_fix_lib.tcl \
   flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc
 $(TOP)/eco_fix_slew.sha: $(TOP)/eco_slew.odb $(TOP)/route.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_slew.tcl $< $(TOP)/reports/route_drc.rpt)
@@ -74,6 +74,18 @@ $(TOP)/eco_fix.sha: $(TOP)/eco_fix_setup.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix.tcl $<)
 $(TOP)/eco_fix_shift.sha: $(TOP)/eco_fix.odb $(PORT)/views.stamp FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_shift.tcl $< $(PORT)/letaba_port_scan_clk_fast.txt)
+
+# The partition's last ECO stages split the nets whose slew the swaps left near the limit and route
+# what changed (flow/letaba_port/eco_split.tcl), route again in a new session
+# (flow/letaba_port/eco_split_route.tcl tells why), and mend hold at FF by swaps.
+$(PORT)/eco_split.sha: $(PORT)/eco_slew.odb FORCE
+	$(call content,$(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/eco_fix_lib.tcl flow/letaba_port/eco_split.tcl \
+	  flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
+$(PORT)/eco_split_route.sha: $(PORT)/eco_split.odb FORCE
+	$(call content,$(COMMON) flow/letaba_port/eco_split_route.tcl flow/letaba_port/setup.tcl $<)
+$(PORT)/eco_split_hold.sha: $(PORT)/eco_split_route.odb FORCE
+	$(call content,$(COMMON) flow/corners.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_port/eco_split_hold.tcl \
+	  flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<)
 
 # The top routes its clock nets globally first, then its signal nets around them, and then
 # repairs on that route (flow/letaba_decap/grt_clock.tcl tells why).

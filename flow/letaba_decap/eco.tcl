@@ -5,7 +5,7 @@
 # begun before the first edit, since begun after it the new nets got no guides (r13).
 source [file dirname [info script]]/../lib.tcl
 source $flow_dir/corners.tcl
-source $flow_dir/letaba_decap/eco_fix_lib.tcl
+source $flow_dir/eco_fix_lib.tcl
 # Hold is repaired at the slow corner. On r30's routed layout the clk_h tree had grown 56 ps
 # from the global route, and hold missed by 25.9 ps at SS (17.1 ps at FF) on the merger's
 # clk_core to clk_h paths, which the grt stage had left at +10.1 ps at SS. Fast-corner hold is
@@ -70,12 +70,12 @@ if {[llength $added]} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
   }
-  puts "eco: $rerouted nets routed again, the scan-enable nets among them (flow/letaba_decap/eco_fix_lib.tcl)"
+  puts "eco: $rerouted nets routed again, the scan-enable nets among them (flow/eco_fix_lib.tcl)"
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
   # the route is clean here, so the router gets its iterations, as the route stage does
   set end_iter 12
-  # DRT-1231 stops are handled as in the eco_fix stages (flow/letaba_decap/eco_fix_lib.tcl)
+  # DRT-1231 stops are handled as in the eco_fix stages (flow/eco_fix_lib.tcl)
   set markers [eco_fix_detailed_route $end_iter $build_dir/reports/eco_drc.rpt $build_dir/eco.log]
   puts "eco: $markers violations after detailed routing ($route_violations after the route stage)"
   set out [open $build_dir/reports/eco_violations.txt w]

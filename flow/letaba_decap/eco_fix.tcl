@@ -6,7 +6,7 @@
 # misses take a few buffers where r38's slow-corner repair before them put 246 into the merger's
 # fence, which the router could not clear (221 violations after 12 iterations). Hold at SS is
 # read again by the final report; with buffers that hold at FF, the slower corner gains more.
-source [file dirname [info script]]/eco_fix_lib.tcl
+source [file dirname [info script]]/../eco_fix_lib.tcl
 set corners {fast}
 eco_fix_load eco_fix_setup func
 write_summary eco_fix_unrepaired

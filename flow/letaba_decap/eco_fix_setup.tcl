@@ -5,7 +5,7 @@
 # u_port2). Cells on a setup path were SLVT already, so this stage sizes and buffers, and only
 # where setup misses. The swaps of threshold voltage are left out, since repair_timing's own swap
 # crashed in the global router's callback (eco_setup) and eco_setup did them.
-source [file dirname [info script]]/eco_fix_lib.tcl
+source [file dirname [info script]]/../eco_fix_lib.tcl
 set corners {slow}
 eco_fix_load eco_fix_slew func
 write_summary eco_fix_setup_unrepaired

@@ -2,7 +2,7 @@
 # fab_credit into u_merger.credit_pulse; r44's 3 shift misses at FF (-3.0 ps) were endpoints that
 # missed in func too. The last eco_fix stage, after the func hold of eco_fix. One corner a
 # session (flow/corners.tcl).
-source [file dirname [info script]]/eco_fix_lib.tcl
+source [file dirname [info script]]/../eco_fix_lib.tcl
 set corners {fast}
 eco_fix_load eco_fix shift
 write_summary eco_fix_shift_unrepaired

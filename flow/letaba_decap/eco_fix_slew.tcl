@@ -1,7 +1,7 @@
 # Clock slew and the route stage's markers on the routed layout that the SLVT swaps of eco_slew
 # left. r44's sign-off found 5 clock pins over 60 ps at TT, up to 79.4 ps. Slew does not depend on
 # clock latency, so the three corners share this session (as in eco_slew).
-source [file dirname [info script]]/eco_fix_lib.tcl
+source [file dirname [info script]]/../eco_fix_lib.tcl
 set corners {slow typical fast}
 eco_fix_load eco_slew func
 write_summary eco_fix_slew_unrepaired

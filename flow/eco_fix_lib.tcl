@@ -4,7 +4,7 @@
 # locked, takes the wires away from each net that it changed, and routes those nets globally and
 # in detail before it saves (eco_fix_finish). The first stage also routes again the nets of the
 # route stage's markers.
-source [file dirname [info script]]/../lib.tcl
+source [file dirname [info script]]/lib.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/parasitics.tcl
 
@@ -259,7 +259,9 @@ proc eco_fix_open_nets {} {
 # routes its own edits, so that the next one reads extracted parasitics on every net; on r41, where
 # only the last stage routed, the nets freed before it read no parasitics, hold at FF read 176
 # misses where sign-off had found 20, and clk_h read 573.8 ps at SS against 596.3 ps routed.
-proc eco_fix_finish {stage snapshot {extra {}} {moved {}}} {
+# With scan_enable 0 only the scan-enable nets that the stage changed are routed again, and a
+# DRT-1231 stop is left to the router's restart (eco_fix_detailed_route).
+proc eco_fix_finish {stage snapshot {extra {}} {moved {}} {scan_enable 1}} {
   global build_dir
   # a stage that changed nothing keeps the routed layout as it is
   if {![llength $moved] && ![llength $extra]} {
@@ -286,8 +288,8 @@ proc eco_fix_finish {stage snapshot {extra {}} {moved {}}} {
   }
   puts "eco_fix: [llength $stopped] nets of pins that stopped an earlier ECO route"
   set extra [concat $extra $stopped]
-  set scan_enable [eco_fix_scan_enable_nets]
-  puts "eco_fix: [eco_fix_free_wires $snapshot [concat $extra $scan_enable]] nets lose their wires, [llength $scan_enable] of them scan-enable nets"
+  set scan_enable [if {$scan_enable} { eco_fix_scan_enable_nets } else { list }]
+  puts "eco_fix: [eco_fix_free_wires $snapshot [concat $extra $scan_enable]] nets lose their wires, [llength $scan_enable] of them scan-enable nets routed whole"
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$stage.rpt
   set markers [eco_fix_detailed_route 12 $build_dir/reports/${stage}_drc.rpt $build_dir/$stage.log]
   puts "eco_fix: $markers violations after detailed routing in $stage"
