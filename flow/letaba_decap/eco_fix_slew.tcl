@@ -5,6 +5,8 @@ source [file dirname [info script]]/../eco_fix_lib.tcl
 set corners {slow typical fast}
 eco_fix_load eco_slew func
 write_summary eco_fix_slew_unrepaired
+# the first ECO stage of the chain starts the list of DRT-1231 pins afresh (eco_fix_finish)
+file delete -force $build_dir/reports/drt1231_pins.txt
 set snapshot [eco_fix_snapshot]
 global_route -start_incremental
 
