@@ -4,36 +4,38 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 <img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r46">
 
-The picture is the routed top of r46 (M2 to M7, signal wires only), on the RTL before ebc4fa3, drawn by scripts/layout_image.py from its final layout. The routed partition (r13) is in runs/letaba_port_final.png and the placed top (r37) in runs/letaba_decap_place.png.
+The picture is the routed top of r46 (M2 to M7, signal wires only), on the RTL before ebc4fa3, drawn by scripts/layout_image.py from its final layout. The routed partition of r53 (commit d76a44f) is in runs/letaba_port_final.png and the placed top (r37) in runs/letaba_decap_place.png.
 
 ## Status
 
-The design is **not signed off**, and no layout of either level matches the current RTL. Commit ebc4fa3 repaired three faults of the RTL: the read buffer is loaded only by an RD_REQ (`ring_request`, top), an ESP ciphertext under 2 bytes is MALFORMED with its ICV result not taken (`gcm_sequencer`), and a MACsec SL byte with bit 7 or 6 set, or a MACsec frame too short for its SecTAG, secure data and ICV, is MALFORMED whatever its lookup (`frame_parser`). The project's bench covers each repair with a case that fails on the RTL before it (tests/cases: `read_buffer`, `esp`, `macsec`).
+The design is **not signed off**: the partition is, the top is not.
 
-Both levels need a new layout on that RTL. r50 built the partition from synthesis: its detailed route kept 897 markers after 12 iterations, 830 of them in one 10 um box of packed realigner holdback stages at the east edge, and the eco stage's global route then stopped on congestion. r51 repeats it with routability-driven placement (58fa8e7); it had not ended when this state was committed, so no layout, sign-off run or own-check run exists on the current RTL (runs/r48_r51_rtl_repairs.rst).
+Commit ebc4fa3 repaired three faults of the RTL: the read buffer is loaded only by an RD_REQ (`ring_request`, top), an ESP ciphertext under 2 bytes is MALFORMED with its ICV result not taken (`gcm_sequencer`), and a MACsec SL byte with bit 7 or 6 set, or a MACsec frame too short for its SecTAG, secure data and ICV, is MALFORMED whatever its lookup (`frame_parser`). The project's bench covers each repair with a case that fails on the RTL before it (tests/cases: `read_buffer`, `esp`, `macsec`).
 
-The figures in Targets come from the layouts of the RTL before ebc4fa3 and are kept as the last measured. There, the partition ended SIGNOFF PASS in r36, r45 and r46's build (commit 2c73ca6, 26 checks; setup +0.8 ps, hold +0.2 ps), and the top's whole sign-off run on r46 (commit 2c73ca6) passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more, and failed electrical (39 slew pins at SS), clocks (3 clock pins at 78.5 ps against 60 ps at TT), routing (one marker at `u_context_ram0`'s south-west corner) and placement, which gives no verdict because of the tool's fault (a 'tool:' row in signoff/pending). The eco_fix stages of ffdc36b address the first three (r48, on r46's routed top, routed its slew and marker repairs clean but did not reach sign-off).
+**Partition (`letaba_port`), on the current RTL: SIGNOFF PASS.** r52 built it from synthesis with global placement held to 60% along the east edge, and its detailed route ended clean after 10 iterations. r53 (commit d76a44f) adds the eco_split stages, which put 66 buffers into the 24 scan-enable and signal nets over 270 ps of slew that r52's sign-off had failed on (electrical, worst 364.8 ps at FF). The whole sign-off run on r53 (`signoff run signoff/letaba_port.toml --record -j 4`) ended SIGNOFF PASS with 27 checks passing: setup +13.7 ps and hold +0.03 ps over both modes and every corner, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst, runs/signoff.csv).
 
-RTL freeze is declared at commit 7aeea4e. The later changes to the RTL, each made for a report of a layout or of a fault found against the specification, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table, the results by run and the open items in detail in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels from the RTL before ebc4fa3 (the partition's from r36 and r46's build, the top's from r46), written by `signoff run --record`.
+**Top (`letaba_decap`): no layout of the current RTL has been signed off.** r53's top layout, on r53's partition, was in its detailed route when this state was committed; its eco_fix stages, its sign-off run, the project's own checks (`make checks`), the top's pin table and the integration figures wait for it. The top's last sign-off run is r46's, on the RTL before ebc4fa3 (commit 2c73ca6): it passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more, and failed electrical, clocks, routing and placement (a 'tool:' row in signoff/pending).
+
+RTL freeze is declared at commit 7aeea4e. The later changes to the RTL, each made for a report of a layout or of a fault found against the specification, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table, the results by run and the open items in detail in runs/runs.rst. runs/signoff.csv holds the sign-off figures written by `signoff run --record`: the partition's from r53 (current RTL), the top's from r46 (RTL before ebc4fa3).
 
 ## Targets
 
-Slack is at SS (0.63 V, 100 C). Figures after routing come from sign-off or from the flow's extraction read back as SPEF, which gave sign-off's slack to 0.1 ps. Figures before routing use estimated wires. The top's figures from r33 and r30 are on the RTL before ffdf59f.
+Slack is at SS (0.63 V, 100 C). The partition's figures are of r53, on the current RTL; the top's, and those over both levels, are of layouts of the RTL before ebc4fa3 and are kept as the last measured. Figures after routing come from sign-off or from the flow's extraction read back as SPEF, which gave sign-off's slack to 0.1 ps. Figures before routing use estimated wires. The top's figures from r33 and r30 are on the RTL before ffdf59f.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_core period, partition | 888.888 ps | setup +0.8 ps and hold +0.2 ps at sign-off, both modes, every corner | r16 (cbb86d3) |
+| clk_core period, partition | 888.888 ps | setup +13.7 ps and hold +0.03 ps at sign-off, both modes, every corner | r53 (d76a44f) |
 | clk_core period, top | 888.888 ps | setup and hold pass at every corner in both modes at sign-off (flow's report: setup +8.0 ps, hold +2.8 ps at SS, hold +2.0 ps at FF). Flat over both levels (scripts/own_checks.sh): setup +0.8 ps and hold +2.8 ps at SS, hold -2.9 ps at FF on a partition output into the top's out_data[241], a miss. r44: hold -1.0 ps at SS and -3.0 ps at FF | r46 (2c73ca6), r44 (7ba5c05) |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs, sign-off's sdc check passes on the partition | r09 (d13f4b0) |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 (d13f4b0) |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 (6a89cd2) |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | bench (7aeea4e) |
-| skew per domain | 100 ps | partition clk_core 78.6 ps, clk_q 12.7 ps (r16). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh). In shift scan_clk 324.1 ps at SS (342.4 to 666.5 ps), a miss | r16 (cbb86d3), r46 (2c73ca6) |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 320.9 ps, clk_q 296.9 ps (r16). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r16 (cbb86d3), r46 (2c73ca6) |
+| skew per domain | 100 ps | partition clk_core 63.2 ps, clk_q 7.5 ps at SS (r53, flow's report). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh). In shift scan_clk 324.1 ps at SS (342.4 to 666.5 ps), a miss | r53 (d76a44f), r46 (2c73ca6) |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 327.6 ps, clk_q 288.4 ps at SS (r53, flow's report). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r53 (d76a44f), r46 (2c73ca6) |
 | core-to-divided crossing arrivals | within 60 ps | over both levels at SS clk_core to clk_h 48.9 ps, clk_h to clk_core -13.7 ps, clk_core to clk_q 5.5 ps, clk_q to clk_core -9.1 ps; at FF -43.4, 22.3, -11.0 and 13.9 ps (r46's sign-off output, flat timing). r37: 86.6 and -78.8 ps | r46 (2c73ca6) |
-| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r16). Top worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT, 24.3 ps at FF (sign-off's clocks check, routed layout) | r16 (cbb86d3), r30 (d88b486) |
+| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r53). Top worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT, 24.3 ps at FF (sign-off's clocks check, routed layout) | r53 (d76a44f), r30 (d88b486) |
 | SLVT share | 25% of cells | partition 0.7%, top 3.4%, 1.3% of all 272,563 cells (scripts/own_checks.sh, sign-off output) | r46 (2c73ca6) |
-| partition utilization | 58% | 57.9% of the core by the outline's cells, 65% routed (7,856 of 12,111 um2) | r16 (cbb86d3) |
+| partition utilization | 58% | 57.9% of the core by the outline's cells (r16), 65% routed (7,870 of 12,111 um2 at sign-off) | r16 (cbb86d3), r53 (d76a44f) |
 | top channel | 12 um | 11.34 um, north strip 41.82 um (DR-22) | r14 (d4ded06) |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.279% per rail; top 1.832% on VDD and 1.747% on VSS; summed 2.111% and 2.026% (scripts/own_checks.sh, ir_sum, on both levels' sign-off output) | r46 (2c73ca6) |
 | placed cells | about 120,000 (estimate: 26,000 a partition, 16,000 at the top) | 272,439: 4 x 53,472 partition (r36) and 58,551 top (r44, scripts/own_checks.sh's count), from 4 x 44,643 + 43,265 = 221,837 synthesized (r39); corrected plan in the specification (Units) | r36 (ffdf59f), r44 (7ba5c05), r39 (a2c6827) |
@@ -45,10 +47,12 @@ Every miss of the top's sign-off has its row in signoff/pending with its figures
 * The top's sign-off on r46 finds 39 pins over the slew limit at SS (placement's repair buffers driving one load 75 to 101 um away, and three high-fanout nets), 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, which its repeater did not bring down, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. A trial outside the flow that split that net with a buffer at the corner routed clean in two iterations; it is to go into the eco_fix stages. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top.
 * Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, and in shift hold misses by 32.1 ps at SS into the partitions' chain 7 (design review DR-27). clk_core's skew (86.7 ps) and every core-to-divided crossing (worst 48.9 ps) pass.
 * scan_clk misses the skew limit in shift over both levels (Targets), because on r46 the top's scan_clk reached the partitions' pins and the top's registers through placement's repair buffers rather than a balanced tree. The flow now builds a trunk for it and balances it at FF in the eco_fix_shift stage, which has not yet run to sign-off.
-* No layout of the current RTL: r50's partition route did not converge and r51 had not ended (Status). The top's merged stage scripts ran through global route in r49; the new eco_fix stages (scan_clk trunk and balance, slew splits, marker split) ran only their slew stage (r48).
+* The top has no layout of the current RTL yet: r53's top was in its detailed route when this state was committed (Status). Its new eco_fix stages (scan_clk trunk and balance, slew splits, marker split) have run only their slew stage, on r46's top (r48).
+* The top's stages after scan do not take the partition's Liberty views among their inputs, only its LEF through the scan stage's database. r53's top was placed, clocked and globally routed on r52's partition views, which differ from r53's by 1 to 2 ps in timing and in pin capacitance (runs/r52_r53_partition_closure.rst); a rebuild from the committed files places the top on r53's views.
+* When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On r53's partition that route held 417 markers that a router in a new session did not find; the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
 * The reference model differs from the specification and the RTL for cut IP headers, which the generated cases do not reach: `parse_ipv4` calls every IPv4 header under 20 bytes MALFORMED, where a version-4 header with another protocol is CLEAR once 16 bytes have arrived, and a non-4 version cut within the first 8 bytes is CLEAR in the model and MALFORMED in the RTL; `parse_ipv6` needs all 40 header bytes and never reads the version, so an IPv6 EtherType with another version is not CLEAR in the model.
-* The flat timing check now fails on any clock's skew over 100 ps, scan_clk included; it has not yet run on a sign-off output since that change, because none exists on the current RTL.
-* The integration notes' figures and the pin tables are generated from the next layout (scripts/integration_figures.py, scripts/pin_order.tcl); doc/pins_letaba_decap.csv still gives clk_core as the shift clock of the top chains through the partitions' chain 7, until it is regenerated.
+* The flat timing check now fails on any clock's skew over 100 ps, scan_clk included; it has not yet run on a sign-off output since that change, because the top has none on the current RTL.
+* The integration notes' figures and the top's pin table are generated from the top's next layout (scripts/integration_figures.py, scripts/pin_order.tcl); doc/pins_letaba_port.csv is r53's, and doc/pins_letaba_decap.csv still gives clk_core as the shift clock of the top chains through the partitions' chain 7, until it is regenerated.
 
 Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three are killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench. The fourth has no legal killing test.
 
