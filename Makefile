@@ -86,6 +86,10 @@ $(PORT)/views.sha: $(PORT)/$(VIEW_STAGE).odb FORCE
 	$(call content,$(COMMON) flow/views.tcl flow/scan_clk_insertion.tcl flow/parasitics.tcl flow/extract.tcl flow/letaba_port/setup.tcl constraints/letaba_port.sdc $<,$(VIEW_STAGE))
 
 PORT_VIEWS := $(PORT)/letaba_port.lef $(PORT)/letaba_port_slow.lib $(PORT)/letaba_port_typical.lib $(PORT)/letaba_port_fast.lib
+# The top's timed stages read the partition's Liberty views, so those views are among their inputs;
+# the partition's stages read none.
+TIMING_VIEWS_letaba_port :=
+TIMING_VIEWS_letaba_decap := $(filter %.lib,$(PORT_VIEWS))
 
 $(TOP)/scan.sha: $(TOP)/synth.v $(PORT_VIEWS) FORCE
 	$(call content,$(COMMON) flow/scan.tcl flow/letaba_decap/setup.tcl $< $(PORT_VIEWS))
@@ -96,7 +100,7 @@ $(TOP)/tap.sha: $(TOP)/floorplan.odb FORCE
 $(TOP)/pdn.sha: $(TOP)/tap.odb FORCE
 	$(call content,$(COMMON) flow/letaba_decap/pdn.tcl flow/letaba_decap/setup.tcl $<)
 $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
-	$(call content,$(COMMON) flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $<)
+	$(call content,$(COMMON) flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap) $<)
 
 build/%.odb: build/%.sha
 	$(call run_openroad,$(patsubst %/,%,$(dir $*)),$(call stage_script,$(patsubst %/,%,$(dir $*)),$(notdir $*)),$(notdir $*))

@@ -12,25 +12,25 @@ TOP_MACRO_GDS := $(PORT)/final.gds
 # $(6) the stage that global routing with repair starts from, $(7) the last stage before the final one
 define after_place
 $(2)/cts.sha: $(2)/place.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),cts) flow/divided_clock.tcl $(3) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),cts) flow/divided_clock.tcl $(3) flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/hold.sha: $(2)/cts.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),hold) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),hold) flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/grt.sha: $(2)/$(6).odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),grt) flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),grt) flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/grt_hold.sha: $(2)/grt.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_hold.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/grt_shift.sha: $(2)/grt_hold.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_shift.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/grt_shift.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/route.sha: $(2)/grt_shift.odb FORCE
 	$$(call content,$$(COMMON) flow/route.tcl flow/$(1)/setup.tcl $$<,$$(ROUTE_ITERATIONS_$(1)))
 $(2)/eco_setup.sha: $(2)/route.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_setup.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/eco.sha: $(2)/eco_setup.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(if $(filter letaba_decap,$(1)),flow/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl $(call stage_script,$(1),eco) $(if $(filter letaba_decap,$(1)),flow/eco_fix_lib.tcl) flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/eco_hold.sha: $(2)/eco.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_hold.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/eco_slew.sha: $(2)/eco_hold.odb FORCE
-	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $$<)
+	$$(call content,$$(COMMON) flow/corners.tcl flow/eco_slew.tcl flow/hold_swaps.tcl flow/parasitics.tcl flow/extract.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(TIMING_VIEWS_$(1)) $$<)
 $(2)/final.sha: $(2)/$(7).odb FORCE
 	$$(call content,$$(COMMON) flow/corners.tcl flow/final.tcl flow/$(1)/setup.tcl $$<)
 
@@ -65,7 +65,7 @@ $(eval $(call after_place,letaba_decap,$(TOP),flow/letaba_decap/pre_tree.tcl flo
 # the nets it freed (flow/eco_fix_lib.tcl). r46 took the top's hold to a pass at
 # every corner with them.
 ECO_FIX_INPUTS := $(COMMON) flow/corners.tcl flow/parasitics.tcl flow/extract.tcl flow/eco_fix_lib.tcl \
-  flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc
+  flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap)
 $(TOP)/eco_fix_slew.sha: $(TOP)/eco_slew.odb $(TOP)/route.odb FORCE
 	$(call content,$(ECO_FIX_INPUTS) flow/letaba_decap/eco_fix_slew.tcl $< $(TOP)/reports/route_drc.rpt)
 $(TOP)/eco_fix_setup.sha: $(TOP)/eco_fix_slew.odb FORCE
@@ -90,9 +90,9 @@ $(PORT)/eco_split_hold.sha: $(PORT)/eco_split_route.odb FORCE
 # The top routes its clock nets globally first, then its signal nets around them, and then
 # repairs on that route (flow/letaba_decap/grt_clock.tcl tells why).
 $(TOP)/grt_clock.sha: $(TOP)/hold.odb FORCE
-	$(call content,$(COMMON) flow/corners.tcl flow/checks.tcl flow/letaba_decap/grt_clock.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $<)
+	$(call content,$(COMMON) flow/corners.tcl flow/checks.tcl flow/letaba_decap/grt_clock.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap) $<)
 $(TOP)/grt_signal.sha: $(TOP)/grt_clock.odb FORCE
-	$(call content,$(COMMON) flow/corners.tcl flow/checks.tcl flow/letaba_decap/grt_signal.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $<)
+	$(call content,$(COMMON) flow/corners.tcl flow/checks.tcl flow/letaba_decap/grt_signal.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap) $<)
 
 cts-port: $(PORT)/cts.odb
 hold-port: $(PORT)/hold.odb
