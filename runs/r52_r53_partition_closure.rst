@@ -23,7 +23,14 @@ In both attempts the router stopped once with DRT-1231 on ``u_aes256_ctr.state[8
 
 eco_split_hold swaps cells for hold at FF on the extracted layout (-0.4 ps before, on register paths whose nets the ECO route moved): 7 swaps in one round, hold 0.0 ps. The final layout (flow's extraction) reads setup +13.7 ps and hold +6.8 ps at SS, setup +147.7 ps and hold 0.0 ps at FF; clk_core insertion 327.6 ps and skew 63.2 ps at SS, clk_q 288.4 and 7.5 ps; design area 7,918 um2, 65% of the core (flow's report). Read at 300 ps with the same extraction, no pin is over at SS, TT or FF.
 
-The partition's views changed with it (the LEF did not): the Liberty area and pin capacitances, and timing values by 1 to 2 ps. The top's scan stage ran again on them and wrote the same database, so the top's stages from floorplan on kept their checksums: the top's r53 layout was placed, clocked and globally routed on r52's views, and its stages after the route read r53's. The top's stages after scan do not take the partition's Liberty views among their inputs (an open item).
+The partition's views changed with it (the LEF did not): the Liberty area and pin capacitances, and timing values by 1 to 2 ps. The top's scan stage ran again on them and wrote the same database, so the top's stages from floorplan on kept their checksums: the top's r53 layout was placed, clocked and globally routed on r52's views, and its stages after the route read r53's. Since 683a8d3 the top's timed stages take the partition's Liberty views among their inputs, so the next top run starts from placement on r53's views.
+
+The top on r53's partition
+--------------------------
+
+``make final-top`` (ECO_FIX=1) ran the top's scan stage again on r53's views, which wrote the same database, and went on from r52's saved global route to the detailed route (12 threads, 30 iterations at most). Its violations after iterations 0 to 12 were 38,116, 9,061, 7,187, 1,331, 844, 541, 436, 329, 260, 231, 127, 72 and 56, the same as r52's top route, which had stopped with the machine at the same point. In iteration 13 the router ran on one thread for over 30 minutes with its log still at 50%, and the run was stopped; no routed top database exists on the current RTL.
+
+The router's report after iteration 10 (reports/route_drc.rpt-10.rpt, 127 markers) places every marker in one box, x 200 to 240 um and y 110 to 130 um: the channel between the partitions' north edge (116.1 um) and the SRAM row (127.44 um), under ``u_key_dist.u_context_ram0``'s south-west corner and over the abutment of ``u_port1`` and ``u_port2`` (222.9 um). There ``u_port1``'s ``out_data`` pins (x 189.5 to 220.3 um) meet ``u_port2``'s ``sa_req_key`` pins (224.0 to 239.8 um), and the channel's cells there are mostly the key unit's SRAM read registers (``key_rdata0``, ``ctx_rdata0``, ``ctx_rdata1``, ``key_data``) and repair buffers: 937 cells in the box. Placed utilization in that stretch of the channel is 50 to 78% of its rows, against 77 to 92% between x 160 and 190 um, which had no marker, so the density of cells alone does not account for it; the global route had no overflow on any layer. r46's one marker on the RTL before ebc4fa3 lay on the same corner. The cause in the router and the fix are not yet found.
 
 r53's sign-off
 --------------
@@ -73,4 +80,4 @@ r53's sign-off
 Not done in this record
 -----------------------
 
-The top's layout on r53's partition, its sign-off and the project's own checks over both levels.
+The top's routed layout on the current RTL (its route stops at the box above), its ECO stages, its sign-off and the project's own checks over both levels.

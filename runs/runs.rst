@@ -576,6 +576,16 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 0
      - 111.024 x 111.240
+   * - r53
+     - letaba_decap
+     - d76a44f
+     - r52's top from synthesis to global route, on r53's partition; detailed route 56 violations after iteration 12, no progress in iteration 13, stopped
+     -
+     -
+     -
+     - 0
+     - 56 after 12 iterations, all in one box
+     - 445.824 x 253.800
 
 Results by run
 --------------
@@ -588,7 +598,7 @@ r46 ran the reworked eco_fix stages on r44's routed top (commit 2c73ca6). Its wh
 
 r48 ran the new eco_fix stages on r46's routed top and stopped with the machine after its slew stage routed clean (34 slew pins left at SS by the flow's extraction). r49 ran the merged top flow to global route. ebc4fa3 then repaired three RTL faults at both levels, so every layout above is of the RTL before it. r50 built the partition on the repaired RTL; its detailed route kept 897 markers, 830 in one box of packed realigner stages, and r51 repeats it with routability-driven placement (runs/r48_r51_rtl_repairs.rst).
 
-r52 built the partition on the repaired RTL with global placement held to 60% density along the east edge, where r50 had packed the realigner's holdback stages; its detailed route ended clean after 10 iterations (37.6 min), and its whole sign-off run failed electrical alone, on 21 scan-enable pins of one 92-load leaf net over the slew limit at SS. r53 (d76a44f) adds the eco_split stages on r52's layout, which cut the loads of the 24 nets over 270 ps into groups behind 66 BUFx6f buffers, route them, route again in a new session and mend hold at FF by swaps. The partition's whole sign-off run on r53 (``signoff run --record -j 4``) ended SIGNOFF PASS with 27 checks: setup +13.7 ps, hold +0.03 ps, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst). The top's r53 layout was in its detailed route when this record was written; it keeps r52's top stages from synthesis to global route, whose checksums held since the partition's LEF did not change, so it was placed on r52's partition views (Open items).
+r52 built the partition on the repaired RTL with global placement held to 60% density along the east edge, where r50 had packed the realigner's holdback stages; its detailed route ended clean after 10 iterations (37.6 min), and its whole sign-off run failed electrical alone, on 21 scan-enable pins of one 92-load leaf net over the slew limit at SS. r53 (d76a44f) adds the eco_split stages on r52's layout, which cut the loads of the 24 nets over 270 ps into groups behind 66 BUFx6f buffers, route them, route again in a new session and mend hold at FF by swaps. The partition's whole sign-off run on r53 (``signoff run --record -j 4``) ended SIGNOFF PASS with 27 checks: setup +13.7 ps, hold +0.03 ps, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst). The top's r53 route, from r52's saved global route (its checksums held, since the partition's LEF did not change), repeated r52's top route to 56 violations after iteration 12 and then made no progress in iteration 13 for over 30 minutes, with every marker in one box of the channel under ``u_context_ram0``'s south-west corner; it was stopped. The top's timed stages now take the partition's Liberty views among their inputs (683a8d3).
 
 .. list-table::
    :header-rows: 1
@@ -731,7 +741,7 @@ Other open items, each also in signoff/pending where sign-off can name it:
 * About 272,000 placed cells against about 120,000 (4 x 53,472 in the partition, 58,152 at the top in r37).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
+* The top's detailed route on the current RTL (r52, r53) makes no progress in iteration 13 with 56 violations, every one in the channel under ``u_context_ram0``'s south-west corner over the abutment of ``u_port1`` and ``u_port2`` (runs/r52_r53_partition_closure.rst); the cause is not yet found.
 * The partition's setup margin at sign-off is +13.7 ps and its hold margin +0.03 ps (r53): the hold swaps of eco_hold, eco_slew and eco_split_hold each stop at a slack of 0 at FF.
-* The top's stages after scan do not take the partition's Liberty views among their inputs, only its LEF through the scan stage's database; r53's top was placed, clocked and globally routed on r52's partition views, which differ from r53's by 1 to 2 ps in timing and in pin capacitance.
 * An ECO stage's router that stops on DRT-1231 is called again in the same session, and on r53's partition that route held 417 markers that a router in a new session did not find (runs/r52_r53_partition_closure.rst). The partition's eco_split_route stage routes again in a session of its own; the top's ECO stages still restart in the same session.
 * The flow's repeated lines were merged in r47. The top's tree and fast-corner hold stages now run the shared flow/cts.tcl and flow/hold.tcl, with the top's tree buffers, its 15% slew margin and the kit's hold buffers set in flow/letaba_decap/setup.tcl. The global route with repair, the two global-route hold sessions, the ECO stages, the tracing of the clk_h and clk_q dividers and the SLVT swaps call shared procedures in flow/lib.tcl and flow/corners.tcl in place of their own copies. r47 rebuilt the partition from synthesis with them (8 threads, 70 min), and its final DEF, netlist, LEF and three Liberty views are identical byte for byte to those of r39's partition, as are every stage summary and the final timing lines at SS and FF (setup +0.8 ps and hold +11.3 ps at SS, hold +0.2 ps at FF). The stage databases from cts on differ in about 110 bytes of internal tables, as two runs of the unchanged cts stage at 4 threads also did, and the SPEF and GDS files differ only in their dates. The top's changed scripts pass a static check inside OpenROAD (every command known, the arguments of each procedure counted) and have not run on the top, whose stage checksums they change. Still repeated: the eco_fix stages' own session opening, open-net check and reading of the slew report (flow/letaba_decap/eco_fix_lib.tcl, eco_fix_slew.tcl), the hold swaps of eco_hold, which step one flavour slower and stop at the first cell swapped on each path, and the two levels' supply grids. The top's eco stage and the eco_fix stages share their router loop and net checks (flow/letaba_decap/eco_fix_lib.tcl).
