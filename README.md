@@ -51,7 +51,7 @@ Every miss of the top's sign-off has its row in signoff/pending with its figures
 * When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On r53's partition that route held 417 markers that a router in a new session did not find; the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
 * The reference model differs from the specification and the RTL for cut IP headers, which the generated cases do not reach: `parse_ipv4` calls every IPv4 header under 20 bytes MALFORMED, where a version-4 header with another protocol is CLEAR once 16 bytes have arrived, and a non-4 version cut within the first 8 bytes is CLEAR in the model and MALFORMED in the RTL; `parse_ipv6` needs all 40 header bytes and never reads the version, so an IPv6 EtherType with another version is not CLEAR in the model.
 * The flat timing check now fails on any clock's skew over 100 ps, scan_clk included; it has not yet run on a sign-off output since that change, because the top has none on the current RTL.
-* The integration notes' figures and the top's pin table are generated from the top's next layout (scripts/integration_figures.py, scripts/pin_order.tcl); doc/pins_letaba_port.csv is r53's, and doc/pins_letaba_decap.csv still gives clk_core as the shift clock of the top chains through the partitions' chain 7, until it is regenerated.
+* The integration notes' figures are generated from the top's next routed layout and its sign-off output (scripts/integration_figures.py); doc/integration.rst still gives r37's and r39's. doc/pins_letaba_port.csv is r53's, and doc/pins_letaba_decap.csv is written from r53's placed top (`PIN_ORDER_STAGE=place`, pins do not move after the floorplan), with scan_clk as the shift clock of the top chains through the partitions' chain 7; `make pin-order` compares both with the routed layouts.
 
 Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three are killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench. The fourth has no legal killing test.
 
