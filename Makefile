@@ -4,9 +4,12 @@ ROUTE_THREADS := 12
 # Detailed router iterations, a bound a level: the partition reached zero in 6 on the RTL before its
 # repairs, and still had 897 after 12 on the repaired RTL (r50). With the merger's
 # fence taking its cones, the top's route had 358 violations after iteration 8 (r30) and none
-# after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each.
+# after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each. From iteration 12
+# the router works on guide tiles, one thread at a time: r53's top took 26 min over iteration 12 and
+# made no progress in iteration 13 for over 30 min, so the top stops after iteration 12 and its
+# eco_fix_slew stage takes up any markers left.
 ROUTE_ITERATIONS_letaba_port := 20
-ROUTE_ITERATIONS_letaba_decap := 30
+ROUTE_ITERATIONS_letaba_decap := 13
 # the top's final layout takes the eco_fix stages (flow/route.mk); ECO_FIX=0 leaves them out
 ECO_FIX ?= 1
 FINAL_FROM_letaba_port := eco_split_hold
@@ -94,11 +97,11 @@ TIMING_VIEWS_letaba_decap := $(filter %.lib,$(PORT_VIEWS))
 $(TOP)/scan.sha: $(TOP)/synth.v $(PORT_VIEWS) FORCE
 	$(call content,$(COMMON) flow/scan.tcl flow/letaba_decap/setup.tcl $< $(PORT_VIEWS))
 $(TOP)/floorplan.sha: $(TOP)/scan.odb FORCE
-	$(call content,$(COMMON) flow/letaba_decap/floorplan.tcl flow/letaba_decap/setup.tcl flow/outline.tcl $<,$(TOP_DIE_SIZE))
+	$(call content,$(COMMON) flow/letaba_decap/floorplan.tcl flow/letaba_decap/grid.tcl flow/letaba_decap/setup.tcl flow/outline.tcl $<,$(TOP_DIE_SIZE))
 $(TOP)/tap.sha: $(TOP)/floorplan.odb FORCE
 	$(call content,$(COMMON) flow/tap.tcl flow/letaba_decap/setup.tcl $<)
 $(TOP)/pdn.sha: $(TOP)/tap.odb FORCE
-	$(call content,$(COMMON) flow/letaba_decap/pdn.tcl flow/letaba_decap/setup.tcl $<)
+	$(call content,$(COMMON) flow/letaba_decap/pdn.tcl flow/letaba_decap/grid.tcl flow/letaba_decap/setup.tcl $<)
 $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
 	$(call content,$(COMMON) flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap) $<)
 
