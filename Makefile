@@ -97,11 +97,11 @@ TIMING_VIEWS_letaba_decap := $(filter %.lib,$(PORT_VIEWS))
 $(TOP)/scan.sha: $(TOP)/synth.v $(PORT_VIEWS) FORCE
 	$(call content,$(COMMON) flow/scan.tcl flow/letaba_decap/setup.tcl $< $(PORT_VIEWS))
 $(TOP)/floorplan.sha: $(TOP)/scan.odb FORCE
-	$(call content,$(COMMON) flow/letaba_decap/floorplan.tcl flow/letaba_decap/grid.tcl flow/letaba_decap/setup.tcl flow/outline.tcl $<,$(TOP_DIE_SIZE))
+	$(call content,$(COMMON) flow/letaba_decap/floorplan.tcl flow/letaba_decap/setup.tcl flow/outline.tcl $<,$(TOP_DIE_SIZE))
 $(TOP)/tap.sha: $(TOP)/floorplan.odb FORCE
 	$(call content,$(COMMON) flow/tap.tcl flow/letaba_decap/setup.tcl $<)
 $(TOP)/pdn.sha: $(TOP)/tap.odb FORCE
-	$(call content,$(COMMON) flow/letaba_decap/pdn.tcl flow/letaba_decap/grid.tcl flow/letaba_decap/setup.tcl $<)
+	$(call content,$(COMMON) flow/letaba_decap/pdn.tcl flow/letaba_decap/setup.tcl $<)
 $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
 	$(call content,$(COMMON) flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/letaba_decap/setup.tcl constraints/letaba_decap.sdc $(TIMING_VIEWS_letaba_decap) $<)
 

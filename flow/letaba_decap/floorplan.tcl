@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../lib.tcl
-source [file dirname [info script]]/grid.tcl
 load_stage scan
 
 lassign $die_size width height
@@ -65,42 +64,6 @@ foreach {name patterns} $sram_pairs {
   set row_width [expr {$row_width + [um [[$west_inst getMaster] getWidth]] + $column + [um [[$east_inst getMaster] getWidth]]}]
 }
 set x [snap [expr {$core_x0 + ($core_x1 - $core_x0 - $row_width) / 2}] $site $core_x0]
-
-# Each SRAM's pin edge is kept clear of the M5 strap pairs (flow/letaba_decap/grid.tcl). Centred,
-# the row put u_context_ram0's pin edge under a pair, its VDD strap over the edge and its VSS strap
-# 0.07 um outside it, with the pair's stacked vias down to every rail of the channel below; every
-# other pin edge was 0.2 um or more from a strap. The detailed router's last markers lay at that
-# SRAM's south-west corner from r46 to r53, 28 of r53's 127 after iteration 10 against the straps'
-# M3 and M4 via pads. The row moves by whole sites, within half a strap pitch of the centre, to
-# where the nearest pin edge stands farthest from a strap.
-proc pin_edges {pairs x} {
-  set edges {}
-  foreach {west_inst east_inst} $pairs {
-    set x [expr {$x + [um [[$west_inst getMaster] getWidth]]}]
-    lappend edges $x
-    set x [expr {$x + $::column}]
-    lappend edges $x
-    set x [expr {$x + [um [[$east_inst getMaster] getWidth]]}]
-  }
-  return $edges
-}
-set best_shift 0
-set best_clearance -1
-set steps [expr {int($m5_straps(pitch) / 2 / $site)}]
-for {set step 0} {$step <= 2 * $steps} {incr step} {
-  # 0, +1, -1, +2, -2 sites ..., so that a tie keeps the smaller shift
-  set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
-  set clearance [tcl::mathfunc::min {*}[lmap edge [pin_edges $pairs [expr {$x + $shift}]] { strap_distance $edge $core_x0 }]]
-  if {$clearance > $best_clearance + 1e-6} {
-    set best_clearance $clearance
-    set best_shift $shift
-  }
-}
-if {$best_clearance < $sram_strap_clearance} {
-  error [format "no SRAM row position keeps the pin edges %.2f um from the M5 straps (best %.3f um)" $sram_strap_clearance $best_clearance]
-}
-set x [expr {$x + $best_shift}]
-puts [format "floorplan: SRAM row moved %.3f um from the centre, pin edges at least %.3f um from an M5 strap" $best_shift $best_clearance]
 set sram_x0 $x
 foreach {west_inst east_inst} $pairs {
   place_fixed $west_inst $x $sram_y MY
@@ -177,15 +140,21 @@ foreach {west_inst east_inst} $pairs {
   set edge [um [[$east_inst getBBox] xMin]]
   lappend pin_spans [list [expr {$edge - $sram_halo - $sram_pin_keepout}] $edge]
 }
+# The cut also runs on past both ends of each pin edge, into the channel and the north strip, so
+# that the wires along the edge leave it through free rows. Cut along the edge alone, the rows
+# ended at the SRAMs' corners, and the last router markers of r46 to r53 lay at u_context_ram0's
+# south-west corner (r53: 127 after iteration 10 within 10 um below it); with the SRAM row moved
+# by 0.864 um (r54) they gathered at both ends of that pin edge, 2,127 after iteration 8.
+set pin_lane_extension 5.4
 set pin_spans [lsort -real -index 0 $pin_spans]
 set pin_rows 0
 foreach site_row [$block getRows] {
   set y0 [um [[$site_row getBBox] yMin]]
-  if {$y0 < $sram_y - 0.001 || $y0 >= $sram_y + $sram_h - 0.001} continue
+  if {$y0 < $sram_y - $pin_lane_extension - 0.001 || $y0 >= $sram_y + $sram_h + $pin_lane_extension - 0.001} continue
   cut_row $block $site_row $pin_spans
   incr pin_rows
 }
-puts [format "floorplan: %d rows cut back %.2f um beyond the halo at the SRAMs' pin edges" $pin_rows $sram_pin_keepout]
+puts [format "floorplan: %d rows cut back %.2f um beyond the halo at the SRAMs' pin edges, %.2f um past their ends" $pin_rows $sram_pin_keepout $pin_lane_extension]
 
 # Pass-through stage 1 is fenced at the west end of the north strip and stage 2 at its east end,
 # so that the 520 wires between them run along the north strip. Over the SRAM row they took the
