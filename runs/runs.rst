@@ -586,6 +586,26 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 56 after 12 iterations, all in one box
      - 445.824 x 253.800
+   * - r54
+     - letaba_decap
+     - a8ce768
+     - r53's top from the floorplan with the SRAM row moved by -0.864 um, off the M5 straps; detailed route 2,127 violations after iteration 8, at both mouths of key bank 0's column, stopped
+     - +30.8 (global route)
+     - 0
+     -
+     - 0
+     - 2,127 after 9 iterations
+     - 445.824 x 253.800
+   * - r55
+     - letaba_decap
+     - fc3ee9d
+     - r53's top from the floorplan with the pin-edge row cut run 5.4 um past each SRAM's ends
+     -
+     -
+     -
+     -
+     -
+     - 445.824 x 253.800
 
 Results by run
 --------------

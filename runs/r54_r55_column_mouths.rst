@@ -1,0 +1,52 @@
+r54 and r55: the top's router markers at the mouths of key bank 0's logic column
+================================================================================
+
+Both runs take the top (``letaba_decap``) from its floorplan on r53's partition, with ``make final-top``
+at 8 threads a stage and 12 for the detailed router, which stops after iteration 12 since a8ce768
+(r53's router made no progress in iteration 13 for over 30 minutes).
+
+What r53 left
+-------------
+
+r53's markers after iteration 10 (127) lay in the channel under ``u_key_dist.u_context_ram0``'s
+south-west corner. Read again in this session (r53's reports/route_drc.rpt-10.rpt and its saved
+global-route database), they gather at x 203 to 207 um and y 120 to 126 um, and at three more
+points 5.4, 16.2 and 21.6 um east of it, each on an M5 strap pair of the top's grid: 28 of the
+127 are shorts or spacing against those straps' M3 and M4 via pads, which stand at every rail of
+the channel. Measured on r53's grid (the check of a8ce768, run on r53's pdn database), the M5 strap
+pair of ``u_context_ram0``'s pin edge stood on it (VDD strap over the edge, VSS strap 0.07 um
+outside), ``u_key_ram0``'s pin edge was 0.206 um from a strap and every other pin edge 1.3 um or
+more; the check failed on those two SRAMs, as it should.
+
+r54: the SRAM row moved off the straps (a8ce768)
+------------------------------------------------
+
+r54 moved the SRAM row by whole sites to where its pin edges stand farthest from the M5 straps:
+-0.864 um, every pin edge at least 0.670 um from a strap (pdn stage's own measure). Placement,
+the tree and the global route ran as before (global route setup +30.8 ps and hold +10.1 ps at SS
+before the hold stages). The detailed route was worse than r53's: 38,849, 11,675, 9,634, 4,150,
+3,372, 2,883, 2,610, 2,417 and 2,127 violations after iterations 0 to 8, against r53's 844 after
+iteration 4 and 260 after iteration 8. It was stopped in iteration 9.
+
+Its markers after iteration 5 (2,883; runs/r54_route_drc.png, drawn by scripts/congestion_image.py
+over r54's global-route layout) lie at both ends of ``u_context_ram0``'s pin edge: 1,573 in the
+10 um box above its north-west corner (x 200 to 210 um, y 210 to 220 um, shorts and end-of-line
+keep-outs on M2 to M4 between signal nets of the north strip's cells), 485 and 148 in the channel
+below its south-west corner, and most of the rest along the SRAM's north edge east of the corner.
+The counts of signal pins in 5 x 5 um bins do not single these places out: the bin above the
+corner held 361 pins at 62.6% cell area, and bins of 380 pins at 40 to 45% routed clean elsewhere
+on r53 and r54.
+
+These are the two mouths of the logic column between ``u_key_ram0`` and ``u_context_ram0``, into
+which both SRAMs' pins open. r30 had 201 markers below that column and 159 along the SRAM row's
+top edge (runs/r30_route_drc.png), r36 117 at the south end of ``u_context_ram0``'s pin edge and 37
+at its north end (runs/r36_route_drc.png), and r46 to r53 their last markers at its south end.
+The rows along each pin edge are cut back 1.08 um beyond the halo, but only as far as the SRAM's
+own height, so the wires that run along the edge meet full rows of cells at both of its ends.
+
+r55: the pin-edge cut runs on past the SRAMs' ends (fc3ee9d)
+------------------------------------------------------------
+
+r55 puts the SRAM row back in the centre and lets the pin-edge row cut run 5.4 um past both ends
+of each pin edge, into the channel and the north strip (402 rows cut, against 312), so that the
+wires along the edge leave it through free rows. It changes nothing else against r53's floorplan.
