@@ -50,3 +50,26 @@ r55: the pin-edge cut runs on past the SRAMs' ends (fc3ee9d)
 r55 puts the SRAM row back in the centre and lets the pin-edge row cut run 5.4 um past both ends
 of each pin edge, into the channel and the north strip (402 rows cut, against 312), so that the
 wires along the edge leave it through free rows. It changes nothing else against r53's floorplan.
+
+Placement read setup +21.6 ps and hold +14.5 ps at SS (estimated wires). Within 10 um of the two
+ends of each key bank 0 pin edge the placed cells covered 28 to 38% of the box, against 33 to 49%
+on r53's and r54's global-route databases (the scratch count of this run's placed database and of
+the two earlier global-route databases, so repair buffers are in the latter only). The global
+route after repair read setup +30.8 ps and hold +10.1 ps at SS, with no overflow.
+
+The detailed route's violations after iterations 0 to 9 were 36,917, 7,946, 6,055, 1,056, 534,
+372, 218, 144, 119 and 76 (r53: 38,116 ... 231 after iteration 9), iterations 5 to 9 taking 1.5 to
+2.5 min each. Its 372 markers after iteration 5 (runs/r55_route_drc.png, over r55's global-route
+layout) leave the north mouth: 326 lie in the channel below ``u_context_ram0``, x 200 to 230 um and
+y 116 to 128 um, as r53's did, and 46 elsewhere (35 at x 260 to 270 um along the SRAM row's north
+edge). 37 of the 372 involve VDD or VSS.
+
+Iteration 10 was the router's first on guide tiles. It ran on one thread with its log at 10% and
+76 violations for 40 minutes, and the run was stopped with the session, so r55 left no routed
+database. Since r53's guide-tile iterations had done the same, the top's router bound goes from 13
+to 10 iterations (the route then ends after iteration 9), and the markers left go to eco_fix_slew,
+whose corner splits were made for markers at this corner.
+
+Still open: the channel below ``u_context_ram0``'s south-west corner, where the key unit's read
+registers meet ``u_port1``'s ``out_data`` and ``u_port2``'s ``sa_req_key`` pins; no fix there has
+been tried, and no route of r55's layout has ended.
