@@ -5,12 +5,12 @@ ROUTE_THREADS := 12
 # repairs, and still had 897 after 12 on the repaired RTL (r50). With the merger's
 # fence taking its cones, the top's route had 358 violations after iteration 8 (r30) and none
 # after iteration 22 (r31), its iterations after the fifth taking 2 to 3 min each. Once an
-# iteration ends under about 100 violations, the router's next iterations work on guide tiles, one
-# thread at a time: r53's top (72 after iteration 11) took 26 min over iteration 12 and made no
-# progress in iteration 13 for over 30 min, and r55's (76 after iteration 9) none in iteration 10
-# for 40 min. The top stops after iteration 9, and its eco_fix_slew stage takes up the markers left.
+# iteration ends under about 100 violations, the router works on guide tiles, one thread at a
+# time: r53's top made no progress in iteration 13 for over 30 min, while r55's took iterations 10
+# to 12 from 76 to 36, 36 and 7 violations. The top stops after iteration 12, and its eco_fix_slew
+# stage takes up the markers left.
 ROUTE_ITERATIONS_letaba_port := 20
-ROUTE_ITERATIONS_letaba_decap := 10
+ROUTE_ITERATIONS_letaba_decap := 13
 # the top's final layout takes the eco_fix stages (flow/route.mk); ECO_FIX=0 leaves them out
 ECO_FIX ?= 1
 FINAL_FROM_letaba_port := eco_split_hold

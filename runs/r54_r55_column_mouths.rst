@@ -65,11 +65,12 @@ y 116 to 128 um, as r53's did, and 46 elsewhere (35 at x 260 to 270 um along the
 edge). 37 of the 372 involve VDD or VSS.
 
 Iteration 10 was the router's first on guide tiles. It ran on one thread with its log at 10% and
-76 violations for 40 minutes, and the run was stopped with the session, so r55 left no routed
-database. Since r53's guide-tile iterations had done the same, the top's router bound goes from 13
-to 10 iterations (the route then ends after iteration 9), and the markers left go to eco_fix_slew,
-whose corner splits were made for markers at this corner.
+76 violations for about 40 minutes, and then went on: 36, 36 and 7 violations after iterations 10
+to 12, 2 h 12 min in all, and the route stage saved its layout with 7 (FLOW-MISS). The top's router
+bound stays at 13 iterations. ``make final-top`` then ran the top's eco_setup, eco, eco_hold and
+eco_slew stages and was in eco_fix_slew when the session ended; their figures have not been read.
 
 Still open: the channel below ``u_context_ram0``'s south-west corner, where the key unit's read
-registers meet ``u_port1``'s ``out_data`` and ``u_port2``'s ``sa_req_key`` pins; no fix there has
-been tried, and no route of r55's layout has ended.
+registers meet ``u_port1``'s ``out_data`` and ``u_port2``'s ``sa_req_key`` pins, and the 7 markers
+left there or elsewhere (their places have not been read); the top's eco_fix stages, final layout
+and sign-off on r55.
