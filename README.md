@@ -4,19 +4,19 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 <img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r46">
 
-The picture is the routed top of r46 (M2 to M7, signal wires only), on the RTL before ebc4fa3, drawn by scripts/layout_image.py from its final layout. The routed partition of r53 (commit d76a44f) is in runs/letaba_port_final.png and the placed top (r37) in runs/letaba_decap_place.png.
+The picture is the routed top of r46 (commit 2c73ca6, M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout; that layout holds the read-buffer fault (Status). The routed partition of r53 (commit d76a44f) is in runs/letaba_port_final.png, and the placed top of the current RTL (r56, commit a3b4029) in runs/letaba_decap_place.png.
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
 
-Commit ebc4fa3 repaired three faults of the RTL: the read buffer is loaded only by an RD_REQ (`ring_request`, top), an ESP ciphertext under 2 bytes is MALFORMED with its ICV result not taken (`gcm_sequencer`), and a MACsec SL byte with bit 7 or 6 set, or a MACsec frame too short for its SecTAG, secure data and ICV, is MALFORMED whatever its lookup (`frame_parser`). The project's bench covers each repair with a case that fails on the RTL before it (tests/cases: `read_buffer`, `esp`, `macsec`).
+**Partition (`letaba_port`), on the current RTL: SIGNOFF PASS** (r53, commit d76a44f): 27 checks, setup +13.7 ps and hold +0.03 ps over both modes and every corner, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst). r56 built it again from synthesis at commit a3b4029 and gave the same route and final timing (runs/r56_rebuild.rst). Its whole sign-off run on r56 (`signoff run signoff/letaba_port.toml --record -j 4`, 45 min) ended SIGNOFF PASS with the same 27 checks, and the figures it wrote to runs/signoff.csv are r53's to the digit.
 
-**Partition (`letaba_port`), on the current RTL: SIGNOFF PASS.** r52 built it from synthesis with global placement held to 60% along the east edge, and its detailed route ended clean after 10 iterations. r53 (commit d76a44f) adds the eco_split stages, which put 66 buffers into the 24 scan-enable and signal nets over 270 ps of slew that r52's sign-off had failed on (electrical, worst 364.8 ps at FF). The whole sign-off run on r53 (`signoff run signoff/letaba_port.toml --record -j 4`) ended SIGNOFF PASS with 27 checks passing: setup +13.7 ps and hold +0.03 ps over both modes and every corner, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst, runs/signoff.csv).
+**Top (`letaba_decap`): no finished layout of the current RTL.** The last finished top layout is r46's, of commit 2c73ca6, and it holds the read-buffer fault: every table write reloads the ring's read buffer, so an `RD_DATA` after `WR_KEY`, `WR_CTX`, `WR_RPL`, `INSERT`, `DELETE` or `WR_SCI` returns other data than the last `RD_REQ` read, and the buffer's ring_clk registers can sample a bus that clk_core is changing. Neither r46's layout nor its hand-off views may be used. Its sign-off run passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more checks, and failed electrical, clocks and routing, with placement as a 'tool:' row; signoff/pending describes those misses until the top's next sign-off. r56 builds the top of the current RTL again from synthesis at commit a3b4029, on r55's floorplan: it placed with setup +21.6 ps at SS, as r55 did, and its later stages have not ended (runs/r56_rebuild.rst).
 
-**Top (`letaba_decap`): no layout of the current RTL has been signed off.** r55's top route (commit fc3ee9d) ended with 7 violations after its bound of 13 iterations, and its eco_fix stages had not finished when the session ended (Open items). The top's routed layout, its eco_fix stages, its sign-off run, the project's own checks (`make checks`), the top's pin table and the integration figures wait for it. The top's last sign-off run is r46's, on the RTL before ebc4fa3 (commit 2c73ca6): it passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more, and failed electrical, clocks, routing and placement (a 'tool:' row in signoff/pending).
+The current RTL has the repairs of ebc4fa3: the read buffer is loaded only by an `RD_REQ` (`ring_request`), an ESP ciphertext under 2 bytes is MALFORMED with its ICV result not taken (`gcm_sequencer`), and a MACsec SL byte with bit 7 or 6 set, or a MACsec frame too short for its SecTAG, secure data and ICV, is MALFORMED whatever its lookup (`frame_parser`). The project's bench has a case for each that fails on the RTL before ebc4fa3 (tests/cases: `read_buffer`, `esp`, `macsec`).
 
-RTL freeze is declared at commit 7aeea4e. The later changes to the RTL, each made for a report of a layout or of a fault found against the specification, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table, the results by run and the open items in detail in runs/runs.rst. runs/signoff.csv holds the sign-off figures written by `signoff run --record`: the partition's from r53 (current RTL), the top's from r46 (RTL before ebc4fa3).
+RTL freeze is declared at commit 7aeea4e; the later RTL changes, each made for a report of a layout or of a fault against the specification, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table and results in runs/runs.rst. runs/signoff.csv holds the figures written by `signoff run --record`: the partition's from r56 (current RTL), the top's from r46 (RTL before ebc4fa3).
 
 ## Targets
 
@@ -42,16 +42,15 @@ Slack is at SS (0.63 V, 100 C). The partition's figures are of r53, on the curre
 
 ## Open items
 
-Every miss of the top's sign-off has its row in signoff/pending with its figures, and runs/runs.rst (Open items in detail) gives the runs behind each.
+Every miss of the top's last sign-off has its row in signoff/pending with its figures; runs/runs.rst (Open items in detail) and the run records give the runs behind each.
 
-* The top's sign-off on r46 finds 39 pins over the slew limit at SS (placement's repair buffers driving one load 75 to 101 um away, and three high-fanout nets), 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, which its repeater did not bring down, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. A trial outside the flow that split that net with a buffer at the corner routed clean in two iterations; it is to go into the eco_fix stages. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top.
-* Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, and in shift hold misses by 32.1 ps at SS into the partitions' chain 7 (design review DR-27). clk_core's skew (86.7 ps) and every core-to-divided crossing (worst 48.9 ps) pass.
-* scan_clk misses the skew limit in shift over both levels (Targets), because on r46 the top's scan_clk reached the partitions' pins and the top's registers through placement's repair buffers rather than a balanced tree. The flow now builds a trunk for it and balances it at FF in the eco_fix_shift stage, which has not yet run to sign-off.
-* The top's routed layout of the current RTL (r55) keeps 7 router markers. Its router markers gather at the two mouths of key bank 0's logic column, at the ends of `u_context_ram0`'s pin edge (r30, r36, and r46 to r53 at the south end). r54 moved the SRAM row 0.864 um to take that pin edge off an M5 strap pair, and routed worse, with 2,127 violations after iteration 8 at both mouths (runs/r54_route_drc.png). r55 (commit fc3ee9d) centred the row again and ran the pin-edge row cut 5.4 um past both ends of each SRAM: the north mouth cleared, and 76 violations were left after iteration 9, most in the channel below `u_context_ram0`'s south-west corner, where the key unit's read registers meet `u_port1`'s `out_data` and `u_port2`'s `sa_req_key` pins (runs/r55_route_drc.png, after iteration 5). Its guide-tile iterations 10 to 12 then took it to 36, 36 and 7 violations (2 h 12 min in all), and the route stage saved the layout with 7 markers; the ECO stages through eco_slew ran on it, and eco_fix_slew was running when the session ended (runs/r54_r55_column_mouths.rst). No fix for that stretch of the channel has been tried. The top's new eco_fix stages (scan_clk trunk and balance, slew splits, marker split) have run only their slew stage, on r46's top (r48).
-* When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On r53's partition that route held 417 markers that a router in a new session did not find; the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
+* The top's layout of the current RTL has not finished (Status). The stages from the detailed route on, its sign-off, `make checks` on both levels' sign-off output and the integration figures wait for it. Its route is that of r55's floorplan (commit fc3ee9d), whose detailed route saved the layout with 7 markers after 13 iterations, in the channel below `u_context_ram0`'s south-west corner where the key unit's read registers meet `u_port1`'s `out_data` and `u_port2`'s `sa_req_key` pins (runs/r54_r55_column_mouths.rst). No floorplan fix for that stretch of channel has been tried; the eco_fix_slew stage splits a marker's net at the macro corner it turns round, or blocks the macro's edge where the net has no load beyond the corner.
+* r46's top sign-off (RTL before ebc4fa3) found 39 pins over the slew limit at SS, 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. The eco_fix stages for slew and markers have not yet run to a sign-off. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top (a 'tool:' row; scripts/check_legal.tcl stands in).
+* Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, in shift hold misses by 32.1 ps at SS into the partitions' chain 7 (design review DR-27), and scan_clk's skew is 324.1 ps against 100 ps, because r46's scan_clk reached the partitions' pins and the top's registers through placement's repair buffers. The flow builds a scan_clk trunk and balances it at FF in the eco_fix_shift stage, which has not yet run to a sign-off. The flat timing check fails on any clock's skew over 100 ps, scan_clk included, and has not yet run on a sign-off output with that rule.
+* When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On the partition that route held 417 markers that a router in a new session did not find (r53, r56); the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
 * The reference model differs from the specification and the RTL for cut IP headers, which the generated cases do not reach: `parse_ipv4` calls every IPv4 header under 20 bytes MALFORMED, where a version-4 header with another protocol is CLEAR once 16 bytes have arrived, and a non-4 version cut within the first 8 bytes is CLEAR in the model and MALFORMED in the RTL; `parse_ipv6` needs all 40 header bytes and never reads the version, so an IPv6 EtherType with another version is not CLEAR in the model.
-* The flat timing check now fails on any clock's skew over 100 ps, scan_clk included; it has not yet run on a sign-off output since that change, because the top has none on the current RTL.
-* The integration notes' figures are generated from the top's next routed layout and its sign-off output (scripts/integration_figures.py); doc/integration.rst still gives r37's and r39's. doc/pins_letaba_port.csv is r53's, and doc/pins_letaba_decap.csv is written from r53's placed top (`PIN_ORDER_STAGE=place`, pins do not move after the floorplan), with scan_clk as the shift clock of the top chains through the partitions' chain 7; `make pin-order` compares both with the routed layouts.
+* The integration notes' insertion, clock, slack, power and IR tables stay empty until the top's sign-off on the current RTL (scripts/integration_figures.py writes them). doc/pins_letaba_port.csv equals the pin order of r56's routed partition, and doc/pins_letaba_decap.csv that of r56's placed top (`PIN_ORDER_STAGE=place`; pins do not move after the floorplan); `make pin-order` has not yet run on a routed top of the current RTL.
+* runs/r24_floorplan.patch, a floorplan trial that the layout does not use, stays outside the build and CI; it applies to flow/letaba_decap/floorplan.tcl at commit 51495ec.
 
 Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three are killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench. The fourth has no legal killing test.
 
