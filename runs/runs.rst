@@ -753,17 +753,13 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* Top setup at sign-off on r37: -18.5 ps at SS on one endpoint, ``u_replay_check.rc_tbl_ack`` into the enable of the clock gate ``u_reg_ring.u_request.u_buffer_gate`` (in flat timing's report of that path the gate's clock arrives 193.6 ps before the launching register's). The four select groups of r33 (-70.4 ps) are gone with ffdf59f.
-* Top hold at sign-off on r37: -5.3 ps at SS, -9.0 ps at TT and -14.3 ps at FF in func on merger lane registers (11, 17 and 20 endpoints), -2.5 ps at FF in shift. The slow-corner hold ECO adds no cells to a route with a violation left, and r37's route kept one marker at an SRAM's edge; allowed to add 246 hold buffers (trial r38), it left 221 router violations in the merger's fence, so the rule stands and the misses wait for a clean route or for delay cells placed away from the fence.
-* The top's route: one M2 spacing marker at the west edge of ``u_key_dist.u_context_ram0`` (206.166, 199.035 um) after 30 iterations (r37), which fails sign-off's routing check. That corner holds about a hundred ``u_reg_ring.u_counters`` registers, and the south-west one the key unit's read and key registers; widening the columns took r36's 222 markers to one but did not spread that cluster.
-* Electrical at sign-off on r37: 388 pins over the 0.32 ns slew limit at SS (288 at TT, 339 at FF), worst 0.464 ns; no capacitance item fails. Clocks on r37: one clock pin at 62.2 ps against 60 ps at TT (``u_reg_ring.hold_data[92]``).
-* The top's clk_h to clk_core crossing misses its 60 ps target on the four ``pin_out_ready`` registers: -155.1 ps on r37's final layout (-152.4 ps on r30's); clk_core to clk_h reads -38.5 ps. A trial with delay buffers on those registers' clock pins brought it to -23.9 ps after the tree, but took clk_core's insertion from 540.6 to 588.4 ps against 595 ps, and is not in the flow. The launching merger registers sit late in the clk_h tree, which is the other end to work on.
-* Flat timing on r37's sign-off output (scripts/own_checks.sh). In shift, with the partition chains traced to their first register (2746875, run for the first time): setup -18.5 ps at SS (r30: -469.3 ps), hold -172.5 ps at SS and -134.7 ps at FF on the partitions' chain 7, whose first register is clocked by scan_clk at 941 ps while the port's external delay is taken at the 579 ps mean of the top's scan_clk registers; scan_clk's registers over both levels spread from 332 to 891 ps. clk_core over both levels: insertion 600.2 ps (limit 595 ps) and 340.6 ps between its earliest and latest register. In func the script stopped on ``scan_in[31]``, whose first register shows no clock in func; it now leaves func chains to the top's own procedure. Run again with that change, in func: setup -18.5 ps and hold -5.3 ps at SS, hold -14.3 ps at FF, as at the top alone, and the crossings clk_core to clk_h 86.6 ps and clk_h to clk_core -78.8 ps at SS (limit 60 ps).
-* The top's eco_fix stages (flow/letaba_decap/eco_fix_*.tcl, 69131e4) repair slew, setup, hold in shift and hold in func on the routed layout after the threshold-voltage swaps and route every net they free, with the route stage's markers, in one pass; ``make ECO_FIX=1`` takes them into the top's final layout, and the flow leaves them out until a run closes with them. Their first top run (r41) showed two faults: each stage but the last reads nets that the stages before it freed with no parasitics, which gave 176 hold misses at FF in func where sign-off found 20 and 236 hold buffers; and a DRT-1231 stop starts the router again from iteration 0 (9,622 violations after it). Since r41 each stage routes what it freed before the next one reads the layout (eco_fix_finish in flow/letaba_decap/eco_fix_lib.tcl), and the first stage also routes the route stage's marker nets, whose ``net:`` prefix r41 misread; that change has run on the partition (r42) and not yet on the top. The DRT-1231 restart is still open.
-* About 272,000 placed cells against about 120,000 (4 x 53,472 in the partition, 58,152 at the top in r37).
+* No top layout of the current RTL has finished. The last finished one is r46's (commit 2c73ca6), which holds the read-buffer fault that ebc4fa3 repaired. r56 builds the current RTL again on r55's floorplan (runs/r56_rebuild.rst).
+* r46's top sign-off: 39 pins over the 0.32 ns slew limit at SS, 25 at TT and 53 at FF (placement's repair buffers driving one load 75 to 101 um away, and three BUFx24 high-fanout nets); clock slew 78.5 ps at TT against 60 ps on 3 pins of one scoreboard leaf, whose BUFx12f repeater did not bring it down; one router marker, net ``_13562_`` round ``u_context_ram0``'s south-west corner. eco_fix_slew now splits a marker's net at the macro corner (r46's trial outside the flow routed clean in 2 iterations) and sizes, buffers, splits or widens signal nets over 288 ps; neither has yet run to a sign-off. The placement check stays a 'tool:' row (check_placement's range error on the top's cut rows).
+* Flat timing on r46's sign-off output (scripts/own_checks.sh): clk_core insertion 599.3 ps against 595 ps; hold -2.9 ps at FF on a partition output into the top's ``out_data[241]``; in shift, hold -32.1 ps at SS into the partitions' chain 7 and scan_clk skew 324.1 ps (342.4 to 666.5 ps), since the top's scan_clk ran through placement's repair buffers. The eco_fix_shift stage builds a scan_clk trunk and balances it at FF; it has not yet run to a sign-off. The flat timing check counts scan_clk's skew since 9aa471c and has not yet run on a sign-off output since.
+* The top's detailed route gathers its markers at the two mouths of key bank 0's logic column, at the ends of ``u_context_ram0``'s pin edge (r30, r36, r46 to r55). With the pin-edge row cut run 5.4 um past the SRAMs' ends (r55, fc3ee9d), the north mouth cleared and 76 violations were left after iteration 9, most in the channel below that SRAM; r55's guide-tile iterations 10 to 12 took them to 7 (runs/r54_r55_column_mouths.rst). No fix for the channel below the SRAM has been tried.
+* About 272,000 placed cells against about 120,000 (4 x 53,547 in the partition, r56; 58,551 at the top, r44).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
-* The top's global-route hold stages (shared with the partition) still repair with plain buffers only.
-* The top's detailed route on the current RTL has not ended. Its markers gather at the two mouths of key bank 0's logic column, at the ends of ``u_context_ram0``'s pin edge (r30, r36, r46 to r55). With the pin-edge row cut run 5.4 um past the SRAMs' ends (r55, fc3ee9d), the north mouth cleared and 76 violations were left after iteration 9, most in the channel below that SRAM; r55's guide-tile iterations 10 to 12 took them to 7, and its route was saved with those 7 (runs/r54_r55_column_mouths.rst). No fix for the channel below the SRAM has been tried.
-* The partition's setup margin at sign-off is +13.7 ps and its hold margin +0.03 ps (r53): the hold swaps of eco_hold, eco_slew and eco_split_hold each stop at a slack of 0 at FF.
-* An ECO stage's router that stops on DRT-1231 is called again in the same session, and on r53's partition that route held 417 markers that a router in a new session did not find (runs/r52_r53_partition_closure.rst). The partition's eco_split_route stage routes again in a session of its own; the top's ECO stages still restart in the same session.
-* The flow's repeated lines were merged in r47. The top's tree and fast-corner hold stages now run the shared flow/cts.tcl and flow/hold.tcl, with the top's tree buffers, its 15% slew margin and the kit's hold buffers set in flow/letaba_decap/setup.tcl. The global route with repair, the two global-route hold sessions, the ECO stages, the tracing of the clk_h and clk_q dividers and the SLVT swaps call shared procedures in flow/lib.tcl and flow/corners.tcl in place of their own copies. r47 rebuilt the partition from synthesis with them (8 threads, 70 min), and its final DEF, netlist, LEF and three Liberty views are identical byte for byte to those of r39's partition, as are every stage summary and the final timing lines at SS and FF (setup +0.8 ps and hold +11.3 ps at SS, hold +0.2 ps at FF). The stage databases from cts on differ in about 110 bytes of internal tables, as two runs of the unchanged cts stage at 4 threads also did, and the SPEF and GDS files differ only in their dates. The top's changed scripts pass a static check inside OpenROAD (every command known, the arguments of each procedure counted) and have not run on the top, whose stage checksums they change. Still repeated: the eco_fix stages' own session opening, open-net check and reading of the slew report (flow/letaba_decap/eco_fix_lib.tcl, eco_fix_slew.tcl), the hold swaps of eco_hold, which step one flavour slower and stop at the first cell swapped on each path, and the two levels' supply grids. The top's eco stage and the eco_fix stages share their router loop and net checks (flow/letaba_decap/eco_fix_lib.tcl).
+* The global-route hold stages of both levels repair with plain buffers only.
+* The partition's setup margin at sign-off is +13.7 ps and its hold margin +0.03 ps (r53, r56): the hold swaps of eco_hold, eco_slew and eco_split_hold each stop at a slack of 0 at FF.
+* An ECO stage's router that stops on DRT-1231 is called again in the same session, and on the partition that route held 417 markers that a router in a new session did not find (r53, r56). The partition's eco_split_route stage routes again in a session of its own; the top's ECO stages still restart in the same session.
+* Still repeated in the flow: the eco_fix stages' own session opening, open-net check and reading of the slew report (flow/eco_fix_lib.tcl, flow/letaba_decap/eco_fix_slew.tcl), the hold swaps of eco_hold, which step one flavour slower and stop at the first cell swapped on each path, and the two levels' supply grids.
