@@ -30,14 +30,6 @@ the netlist, 2,294 of the clock tree, 4,397 hold buffers, 1,535 other repair buf
 The pin order written from the final layout (scripts/pin_order.tcl) equals
 doc/pins_letaba_port.csv.
 
-Top
----
-
-Synthesis wrote 43,249 cells, and scan swapped 12,038 flops into 8 chains (five of 1,877 and one
-of 1,873 on clk_core, 397 on clk_h, 383 on ring_clk). Placement gave setup +21.6 ps at SS, r55's
-figure. The pin order written from the placed top (``PIN_ORDER_STAGE=place``, with the partition's
-table of this run) equals doc/pins_letaba_decap.csv.
-
 Partition sign-off
 ------------------
 
@@ -50,3 +42,28 @@ beside the top's stages), its last lines as printed:
    SIGNOFF PASS letaba_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The rows it wrote to runs/signoff.csv are those of r53's run, unchanged.
+
+Top
+---
+
+Synthesis wrote 43,249 cells, and scan swapped 12,038 flops into 8 chains (five of 1,877 and one
+of 1,873 on clk_core, 397 on clk_h, 383 on ring_clk). Placement gave setup +21.6 ps at SS, r55's
+figure. The pin order written from the placed top (``PIN_ORDER_STAGE=place``, with the partition's
+table of this run) equals doc/pins_letaba_decap.csv.
+After the tree it read setup +24.9 ps and hold +9.9 ps at SS, and after repair on the global route
+setup +30.6 ps and hold +10.0 ps at SS (grt stage); the signal nets' global route (grt_signal)
+ended with no overflow and 1,392,182 um of wire; the fast-corner hold stages ended at +4.7 ps (func) and +3.9 ps (shift).
+
+The detailed route (12 threads, 13 iterations at most) read 36,917, 7,946, 6,055, 1,056, 534,
+372, 218, 144, 119 and 76 violations after iterations 0 to 9, r55's counts. The router's count lines then read
+42, 36, 36 and 7, and the stage saved the layout with 7 markers (FLOW-MISS). All 7 lie within
+0.6 x 2.3 um at x 216.6 to 217.1 um, y 123.8 to 126.1 um, in the channel below
+``u_context_ram0``'s south-west corner: two shorts and two spacing markers against VDD on M3 and
+M4, a short, an end-of-line and a cut-spacing marker between net ``_10594_`` and VSS on M4 and V3,
+and one short between ``_12163_`` and ``net15841`` on M2. Which supply shapes they meet has not
+been read.
+
+eco_setup, eco (which adds no cells while the route keeps markers) and eco_hold and eco_slew ran
+on the routed layout, and eco_fix_slew was stopped about 20 minutes in, when the session ended.
+Their figures have not been read beyond eco_setup's first line (setup +5.4 ps and hold -10.2 ps
+at SS on the extracted route). The saved stages stay in the build cache.

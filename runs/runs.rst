@@ -606,6 +606,26 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 7 after 13 iterations
      - 445.824 x 253.800
+   * - r56
+     - letaba_port
+     - a3b4029
+     - rebuilt from synthesis on a new machine; route, eco_split stages and final timing as r52 and r53; sign-off SIGNOFF PASS, 27 checks, figures as r53's
+     - +13.7 (sign-off)
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 7,870.5 cells
+   * - r56
+     - letaba_decap
+     - a3b4029
+     - rebuilt from synthesis on r55's floorplan; route counts as r55's to iteration 9 (76), saved with 7 markers after 13 iterations beside supply shapes below u_context_ram0; ECO stages through eco_slew, eco_fix_slew cut off with the session
+     - +30.6 (global route)
+     - 0
+     -
+     - 0
+     - 7 after 13 iterations
+     - 445.824 x 253.800
 
 Results by run
 --------------
@@ -621,6 +641,8 @@ r48 ran the new eco_fix stages on r46's routed top and stopped with the machine 
 r52 built the partition on the repaired RTL with global placement held to 60% density along the east edge, where r50 had packed the realigner's holdback stages; its detailed route ended clean after 10 iterations (37.6 min), and its whole sign-off run failed electrical alone, on 21 scan-enable pins of one 92-load leaf net over the slew limit at SS. r53 (d76a44f) adds the eco_split stages on r52's layout, which cut the loads of the 24 nets over 270 ps into groups behind 66 BUFx6f buffers, route them, route again in a new session and mend hold at FF by swaps. The partition's whole sign-off run on r53 (``signoff run --record -j 4``) ended SIGNOFF PASS with 27 checks: setup +13.7 ps, hold +0.03 ps, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst). The top's r53 route, from r52's saved global route (its checksums held, since the partition's LEF did not change), repeated r52's top route to 56 violations after iteration 12 and then made no progress in iteration 13 for over 30 minutes, with every marker in one box of the channel under ``u_context_ram0``'s south-west corner; it was stopped. The top's timed stages now take the partition's Liberty views among their inputs (683a8d3).
 
 r54 moved the SRAM row off the M5 straps and routed worse, with its markers at both mouths of key bank 0's logic column; r55 centred the row again and ran the pin-edge row cut 5.4 um past each SRAM's ends, which cleared the north mouth and left 76 violations after iteration 9 in the channel below ``u_context_ram0``, and 7 after its guide-tile iterations 10 to 12 (runs/r54_r55_column_mouths.rst); its eco_fix stages had not finished when the session ended.
+
+r56 rebuilt both levels from synthesis at a3b4029 after the build folder was lost with the machine: the partition repeated r53 to the figure and its sign-off ended SIGNOFF PASS again (27 checks); the top repeated r55's route counts to iteration 9 and saved its route with 7 markers in one 0.6 x 2.3 um box beside supply shapes below ``u_context_ram0``, and its eco_fix_slew stage was cut off with the session (runs/r56_rebuild.rst).
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +727,7 @@ r54 moved the SRAM row off the M5 straps and routed worse, with its markers at b
      - r39: ``make handoff`` from synthesis after the build folder was lost, both levels to the figure of r36 and r37 (top: placed +8.4 ps, routed one marker after iteration 30, -18.5 ps after the SLVT swaps). r40: the eco_fix scripts on r39's partition outside its flow, 108 hold buffers routed clean after 3 iterations. r41: the eco_fix stages on r39's top with ECO_FIX=1: 105 slew buffers, setup +5.4 ps, 236 hold buffers on misses that nets without wires inflated, the router's pass at 4,164 violations after iteration 1 and restarted by DRT-1231, stopped. r42: the stages routing each its own edits, on r39's partition, clean after each stage (51 hold buffers in the last)
      - r39 to r42, a2c6827, 69131e4, 9dc1ba0
 
-Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r53, the top's from r46), written by ``signoff run --record``.
+Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r56, equal to r53's, the top's from r46), written by ``signoff run --record``.
 
 Layout pictures
 ---------------
