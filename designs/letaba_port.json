@@ -66,6 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_esp",
       "+test=line_rate",
       "+test=macsec",
       "+test=esp",

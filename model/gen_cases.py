@@ -439,6 +439,12 @@ def workload_traffic(script, generator):
     return flows
 
 
+def installed_flows(script, sas):
+    # one SA a port, installed in port order, and a flow of each
+    for sa in sas:
+        script.install(sa)
+    return [Traffic(script, port, sa) for port, sa in enumerate(sas)]
+
 def generate_workload():
     script = Script("workload", 101)
     generator = script.random
@@ -451,15 +457,42 @@ def generate_workload():
     return script
 
 
+# Four ESP ports, each a sequence in which a short frame follows a longer one: the realigner then
+# holds the ends of several frames of its port while the merger serves the other ports' frame
+# ends, and its end queue must not stop the words of the next frame (Throughput).
+ESP_END_SEQUENCE = [138, 1410, 1518, 1102, 958, 450]
+ESP_END_REPEATS = 4
+
+
+def generate_workload_esp():
+    script = Script("workload_esp", 111)
+    generator = script.random
+    start(script)
+    script.mode(MAC_SATURATED, CREDIT_FAST)
+    flows = installed_flows(script, [esp_sa(generator, 30 + port, extended=port % 2 == 1) for port in range(4)])
+    payloads = [sized_payload(flows[0], size) for size in ESP_END_SEQUENCE]
+    assert [frame_blocks(flows[0], payload) for payload in payloads] == [6, 85, 92, 66, 57, 25]
+    # measured from the end of the first frame of the second pass to that of the last pass
+    for repeat in range(ESP_END_REPEATS):
+        for number, payload in enumerate(payloads):
+            for flow in flows:
+                measure = 0 < repeat < ESP_END_REPEATS - 1 or (repeat == ESP_END_REPEATS - 1 and number == 0)
+                frame = flow.build(payload)
+                assert len(frame) == ESP_END_SEQUENCE[number], (flow.port, len(frame))
+                result = script.frame(flow.port, frame, measure=measure, expect=m.STATUS_GOOD)
+                assert result.blocks == frame_blocks(flow, payload), (flow.port, len(frame))
+    script.wait_idle(100)
+    for port in range(4):
+        script.counters(port)
+    return script
+
+
 def generate_line_rate():
     script = Script("line_rate", 102)
     generator = script.random
     start(script)
     script.mode(MAC_LINE_RATE, CREDIT_FAST)
-    sas = [macsec_sa(generator, 20 + port, extended=port % 2 == 1) for port in range(4)]
-    for sa in sas:
-        script.install(sa)
-    flows = [Traffic(script, port, sas[port]) for port in range(4)]
+    flows = installed_flows(script, [macsec_sa(generator, 20 + port, extended=port % 2 == 1) for port in range(4)])
     for number in range(90):
         for flow in flows:
             size = 60 if number < 60 else generator.choice((60, 61, 127, 128, 600, 1518))
@@ -1360,7 +1393,7 @@ def generate_divider():
     return script
 
 
-GENERATORS = [generate_workload, generate_line_rate, generate_macsec, generate_esp, generate_errors,
+GENERATORS = [generate_workload, generate_workload_esp, generate_line_rate, generate_macsec, generate_esp, generate_errors,
               generate_replay, generate_install, generate_read_buffer, generate_resets, generate_divider]
 
 

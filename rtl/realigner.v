@@ -183,7 +183,9 @@ module realigner (
         end
     end
 
-    // end of the payload, one record per ESP frame
+    // end of the payload, one record per ESP frame. A record stays from the frame's last word
+    // until that word leaves the holdback, and a full queue stops every input word: four records
+    // keep the next frame's words coming while the ends of short frames wait for the merger.
     wire [10:0] tail = {3'd0, pad_length} + 11'd2;
     wire        pad_bad = (tail >= esp_length);
     wire        keep_tail = pad_bad | (esp_status == ST_MAC_ERROR) | (esp_status == ST_MALFORMED);
@@ -196,7 +198,7 @@ module realigner (
 
     small_fifo #(
         .WIDTH     (14),
-        .DEPTH_LOG (1)
+        .DEPTH_LOG (2)
     ) u_end_fifo (
         .clk        (clk),
         .rst_n      (rst_n),

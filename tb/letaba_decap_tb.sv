@@ -1010,6 +1010,9 @@ module letaba_decap_tb;
     end
     if (worst > 0.0)
       $display("FIGURE block_cycles %0.3f", worst);
+    // the specification's limit while frames arrive faster than line rate (Throughput)
+    if (worst > 14.0)
+      fail($sformatf("block_cycles %0.3f is above the limit 14.0", worst));
   endtask
 
   initial begin
