@@ -206,7 +206,7 @@ Data flow
 
 At the end of every frame the port sends one replay record (SA index, inferred PN, ICV result) to ``replay_check``. For a frame whose ICV passed, the SA's next PN and bitmap are read, checked and written back within 6 clk_core cycles. The merger holds each frame's last beat until that answer has arrived, then sends it with the frame status in ``fab_tuser``. Frames stay whole per port, and beats of different ports interleave on the fabric bus.
 
-Because the ESP pad length is only known at the end, the realigner holds back the last 273 bytes (18 words), which covers 255 bytes of padding, the pad length, the next header and the ICV. SRAM outputs are registered before any logic.
+Because the ESP pad length is only known at the end, the realigner holds back the last 273 bytes (18 words), which covers 255 bytes of padding, the pad length, the next header and the ICV. It keeps the end of each ESP frame (the payload's length and the frame's status) in a queue of four records, from the frame's last word until that word leaves the holdback. A full queue stops the realigner's input, so four records let the next frame's words in while the ends of short frames wait for the merger. SRAM outputs are registered before any logic.
 
 Throughput
 ----------
@@ -231,7 +231,7 @@ One AES-256 round per cycle gives one block every 14 clk_core cycles, 128 bits x
 
 A minimum MACsec frame with an SCI needs four GHASH multiplies (two AAD blocks, one data block, the length block) inside its 28 AES cycles, so a multiply may take at most 7 cycles. A multiply takes ceil(128 / ``GHASH_DIGIT``) cycles, so ``GHASH_DIGIT`` is at least 19. Its legal range is 19 to 32 and the default is 19. If a round does not fit one clk_core cycle at SS, the round is split in two stages that interleave two counter blocks, which keeps 14 cycles a block. The engine sets its result valid on the 28th clk_core edge after the edge that accepts a block, whichever stage the block enters, while its result register is free. The top ports see this latency only within the latency of a frame, which also holds parser, GHASH, realigner and merger cycles that are not fixed here, so it is checked by the unit testbench of ``aes256_ctr`` and not by the top-level testbench.
 
-The throughput figure ``block_cycles`` is measured by the workload run for each port over the frames marked for it. It is the number of clk_core cycles from the fabric beat that ends the first marked frame to the beat that ends the last, divided by the AES blocks (J0 and one per 16 bytes of ciphertext) of every marked frame after the first, and the figure is the largest of the four ports. A frame ends up to about 80 cycles after its last AES block, depending on its length and on the other ports' beats on the fabric. The workload therefore repeats one sequence of frame lengths on each port, with the same blocks on every port, and marks the frames from the first of the second repetition to the first of the last. Both ends then see the same frame under the same traffic, so their latencies cancel. The run fails when the two end frames are not equal.
+The throughput figure ``block_cycles`` is measured by the workload run for each port over the frames marked for it. It is the number of clk_core cycles from the fabric beat that ends the first marked frame to the beat that ends the last, divided by the AES blocks (J0 and one per 16 bytes of ciphertext) of every marked frame after the first, and the figure is the largest of the four ports. A frame ends up to about 80 cycles after its last AES block, depending on its length and on the other ports' beats on the fabric. The workload therefore repeats one sequence of frame lengths on each port, with the same blocks on every port, and marks the frames from the first of the second repetition to the first of the last. Both ends then see the same frame under the same traffic, so their latencies cancel. The run fails when the two end frames are not equal. A second run, ``workload_esp``, sends the same sequence of ESP frames on all four ports, a short frame after longer ones: 138, 1,410, 1,518, 1,102, 958 and 450 bytes (331 AES blocks), four times, marked from the first frame of the second pass to the first of the fourth. A run whose figure exceeds the limit fails.
 
 Clocks
 ------
@@ -829,4 +829,4 @@ Sign-off
      - ``signoff/letaba_decap.toml``
      - ``signoff/letaba_decap.limits.toml``
 
-The modes are named ``func`` and ``shift``. The testbench is the top's, and the partition's configuration checks ``dut.u_port0`` in place. The workload run prints ``FIGURE block_cycles N`` (see Throughput) while frames of 64 to 1,522 bytes arrive faster than line rate, and its limit is 14.0.
+The modes are named ``func`` and ``shift``. The testbench is the top's, and the partition's configuration checks ``dut.u_port0`` in place. The workload runs ``workload`` and ``workload_esp`` print ``FIGURE block_cycles N`` (see Throughput) while frames of 64 to 1,522 bytes arrive faster than line rate, and the limit is 14.0 in each. Sign-off's figure ``bench_block_cycles`` is that of the run named ``workload``, and ``bench_max_block_cycles`` the largest over the runs.

@@ -29,7 +29,7 @@ Slack is at SS (0.63 V, 100 C). The partition's figures are of r53, on the curre
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs, sign-off's sdc check passes on the partition | r09 (d13f4b0) |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 (d13f4b0) |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 (6a89cd2) |
-| cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port | bench (7aeea4e) |
+| cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port in both workload runs, `workload` and `workload_esp` (9,268 clk_core cycles for 662 blocks a port; 14.006 before the realigner's end queue held four records) | bench (f180b15) |
 | skew per domain | 100 ps | partition clk_core 63.2 ps, clk_q 7.5 ps at SS (r53, flow's report). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh). In shift scan_clk 324.1 ps at SS (342.4 to 666.5 ps), a miss | r53 (d76a44f), r46 (2c73ca6) |
 | insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 327.6 ps, clk_q 288.4 ps at SS (r53, flow's report). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r53 (d76a44f), r46 (2c73ca6) |
 | core-to-divided crossing arrivals | within 60 ps | over both levels at SS clk_core to clk_h 48.9 ps, clk_h to clk_core -13.7 ps, clk_core to clk_q 5.5 ps, clk_q to clk_core -9.1 ps; at FF -43.4, 22.3, -11.0 and 13.9 ps (r46's sign-off output, flat timing). r37: 86.6 and -78.8 ps | r46 (2c73ca6) |
@@ -56,7 +56,7 @@ Four mutants survive the top bench, which is the bench that sign-off's mutants c
 
 | mutant | what it changes | at the top ports | killing test |
 |---|---|---|---|
-| realigner.v:72, `~esp_end_stage` stuck at 1 | a one-word ESP frame taken in the cycle its end record is pushed loses that record when the end FIFO is full | not reached: the sequencer never sends two ESP last words in consecutive cycles | tests/unit/realigner_stream_tb.v (`FAIL frame 2 byte 0`) |
+| realigner.v:72, `~esp_end_stage` stuck at 1 | a one-word ESP frame taken in the cycle its end record is pushed loses that record when the end FIFO is full | not reached: the sequencer never sends two ESP last words in consecutive cycles | tests/unit/realigner_stream_tb.v (`FAIL frame 4 byte 0`) |
 | mac_ingress.v:77, `fifo_valid` stuck at 1 in `advance` | 16 beats held behind a stalled parser instead of 17 | seen only added to the beats the parser holds, which the specification does not fix: a long MACsec frame with an SCI during the lookup clear after `rst_n` took 22 beats on the RTL and 21 with the mutant | tests/unit/mac_ingress_stall_tb.v (`FAIL stall 0`) |
 | aes256_ctr.v:211, `state_late` stuck at 1 out of reset | a block entering the first stage has its result valid 27 cycles after its accept instead of 28 | seen only within a frame's latency, which the specification does not fix | tests/unit/aes256_ctr_latency_tb.v (`FAIL block 0`) |
 | realigner.v:157, the end FIFO's reset lost (top, port 2) | a stale end record after a reset of one clk_core cycle | not reached: the fault needs an ESP last word accepted on the final reset edge, and the sequencer's valid is low from the second reset edge on, so any reset of 2 or more cycles clears it | none: the realigner bench fails with a 1-cycle reset and passes with 2 and 64, and the specification requires 64 |
