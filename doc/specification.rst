@@ -8,7 +8,7 @@ The design has two levels. The port partition ``letaba_port`` is hardened once a
 Units
 -----
 
-The planned counts are the estimates from which the floorplan was first drawn, with ``GHASH_DIGIT`` at 16. The synthesized cells and flip-flops are those of r56's synthesis of the current RTL (commit a3b4029). Synthesis keeps each unit's boundary through mapping and flattens the level only afterwards, and ``scripts/size_by_unit.py`` adds up its statistics (``synth_stat.txt`` in each level's build folder) by unit. A unit's count includes its clock gates, S-boxes and synchronizers and leaves out SRAMs. The estimates are not targets, and no cell is added or removed to meet them.
+The planned counts are the estimates from which the floorplan was first drawn, with ``GHASH_DIGIT`` at 16. The synthesized cells and flip-flops are those of r57's synthesis of the current RTL (commit f180b15). Synthesis keeps each unit's boundary through mapping and flattens the level only afterwards, and ``scripts/size_by_unit.py`` adds up its statistics (``synth_stat.txt`` in each level's build folder) by unit. A unit's count includes its clock gates, S-boxes and synchronizers and leaves out SRAMs. The estimates are not targets, and no cell is added or removed to meet them.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +53,9 @@ The planned counts are the estimates from which the floorplan was first drawn, w
      - ``aes256_ctr``
      - one AES-256 round per cycle, key expansion on the fly, counter blocks from J0
      - 10,000
-     - 14,112
+     - 14,252
      - 1,077
-     - 20 S-boxes of 382 cells (7,640), and the round split in two stages, which holds the block and the 256-bit key schedule twice
+     - 20 S-boxes of 389 cells (7,780), and the round split in two stages, which holds the block and the 256-bit key schedule twice
    * -
      - ``ghash``
      - digit-serial GF(2^128) multiply (``GHASH_DIGIT``)
@@ -67,15 +67,15 @@ The planned counts are the estimates from which the floorplan was first drawn, w
      - ``gcm_sequencer``
      - J0, AAD, data and length blocks through AES and GHASH, ICV compare, frame status and replay record
      -
-     - 4,533
+     - 4,534
      - 1,615
      - not estimated. It holds the frame's key, H, nonce, PN, ICV and E(J0) and three 128-bit block slots
    * -
      - ``realigner``
      - keystream XOR, header, ICV and padding strip, ESP tail holdback, 128-bit packing
      - 4,500
-     - 7,068
-     - 2,971
+     - 7,175
+     - 3,002
      - the holdback is 18 x 141 bits of flip-flops (2,538), each bit with an inverter
    * -
      - partition registers
@@ -88,8 +88,8 @@ The planned counts are the estimates from which the floorplan was first drawn, w
      - total
      -
      - about 26,000
-     - 44,758
-     - 9,607
+     - 45,006
+     - 9,638
      -
    * - letaba_decap
      - ``clock_reset``
@@ -155,9 +155,9 @@ The planned counts are the estimates from which the floorplan was first drawn, w
      - 12,054
      -
 
-Most of the difference is in registers. Synthesis maps every register to ``DFFHQNx1``, whose only output is inverted, so a register that stores bits and passes them on unchanged (FIFO, queue, pipeline and pin registers) takes a flip-flop and an inverter for each bit, where the estimates counted about one cell. The partition holds 7,107 inverters and the top 5,444. Scan insertion swaps each flip-flop for a scan flip-flop (``SDFH``) one for one, which adds area but no cells.
+Most of the difference is in registers. Synthesis maps every register to ``DFFHQNx1``, whose only output is inverted, so a register that stores bits and passes them on unchanged (FIFO, queue, pipeline and pin registers) takes a flip-flop and an inverter for each bit, where the estimates counted about one cell. The partition holds 7,244 inverters and the top 5,444. Scan insertion swaps each flip-flop for a scan flip-flop (``SDFH``) one for one, which adds area but no cells.
 
-The units take 6,208.9 um2 in the partition and 6,452.4 um2 at the top. Once the partition is flattened, 33 cells of ``ghash`` drive nothing and are removed, and one tie cell is added at each level, so the written netlists hold 44,726 and 43,249 cells. Sign-off's size check reads these netlists against the 52,000 cells for the partition and 32,000 for the top in the locked limits, and passes a netlist of up to 1.5 times that, buffers and ties aside. The partition passes it (r56); the top's last sign-off run that read it, r46's, was of the RTL before ebc4fa3 and passed it.
+The units take 6,222.6 um2 in the partition and 6,452.4 um2 at the top. Once the partition is flattened, 33 cells of ``ghash`` drive nothing and are removed, and one tie cell is added at each level, so the written netlists hold 44,974 and 43,249 cells. Sign-off's size check reads these netlists against the 52,000 cells for the partition and 32,000 for the top in the locked limits, and passes a netlist of up to 1.5 times that, buffers and ties aside. The partition passes it (r56); the top's last sign-off run that read it, r46's, was of the RTL before ebc4fa3 and passed it.
 
 Placement, the clock tree and the repair stages add the buffers below, and the flow removes one tie cell of each netlist. ``scripts/placed_by_origin.tcl`` counted them on r39's final databases, whose totals equal r36's partition and r37's top. The top's clock tree includes the 21 trunk, SRAM clock and divider repeater buffers that its clock script places. Taps (1,636 and 6,773) and fill are not counted.
 

@@ -741,6 +741,8 @@ RTL freeze is declared at commit 7aeea4e. The partition's RTL has not changed si
 
 ebc4fa3 changes both levels for three faults found against the interface, the specification and IEEE 802.1AE-2018, each shown by a bench case that fails on the RTL before it: ``ring_request`` (top) loads the read buffer only with an RD_REQ's answer, since every table write reloaded it with zeros or a lookup word and the ring side could sample it while clk_core changed it; ``gcm_sequencer`` (partition) sends an ESP frame whose ciphertext is under 2 bytes MALFORMED with its ICV result not taken, since one byte reached the ICV check and could move the replay window; ``frame_parser`` (partition) sends a MACsec frame MALFORMED when bit 7 or 6 of its SL byte is set, and when it is shorter than its SecTAG, secure data and ICV whatever its lookup (its end record carries the flag, and the end FIFO is two bits wide), since such frames went through as GOOD or NOSA. The partition's RTL therefore changed after fadc536 for the first time, and both levels need a new layout (runs/r48_r51_rtl_repairs.rst).
 
+f180b15 changes the partition's ``realigner``, whose ESP end queue holds four records in place of two, because with four ESP ports a short frame after a longer one left the ends of two frames waiting for the merger, the full queue stopped every input word, and the AES engine lost one accept a pass (``block_cycles`` 14.006 on the bench case ``workload_esp``, which fails before it and passes after it). Both levels need a new layout again (runs/r57_esp_end_queue.rst).
+
 Outlines
 --------
 
@@ -760,7 +762,7 @@ Four mutants survive the top bench, which is the bench that sign-off's mutants c
      - killing test
    * - realigner.v:72, ``~esp_end_stage`` stuck at 1
      - a one-word ESP frame taken in the cycle its end record is pushed loses that record when the end FIFO is full
-     - tests/unit/realigner_stream_tb.v (``FAIL frame 2 byte 0``)
+     - tests/unit/realigner_stream_tb.v (``FAIL frame 4 byte 0``)
    * - mac_ingress.v:77, ``fifo_valid`` stuck at 1 in ``advance``
      - 16 beats held behind a stalled parser instead of 17
      - tests/unit/mac_ingress_stall_tb.v (``FAIL stall 0``)
