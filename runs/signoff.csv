@@ -15,16 +15,16 @@ letaba_decap,synth_cells,43265
 letaba_decap,timed_endpoints,55624
 letaba_decap,wire_length_um,1.27321e+06
 letaba_port,bench_block_cycles,14
-letaba_port,cell_area_um2,7870.47
+letaba_port,cell_area_um2,7868.08
 letaba_port,core_area_um2,12111.4
 letaba_port,die_area_um2,12350.3
 letaba_port,excepted_endpoints,164
 letaba_port,exceptions,8
-letaba_port,hold_slack_ns,3e-05
+letaba_port,hold_slack_ns,0.000629
 letaba_port,max_delays_ns,0.888888
 letaba_port,period_ns,0.888888
-letaba_port,power_mw,18.3802
-letaba_port,setup_slack_ns,0.013694
-letaba_port,synth_cells,44726
-letaba_port,timed_endpoints,39092
-letaba_port,wire_length_um,302026
+letaba_port,power_mw,18.4745
+letaba_port,setup_slack_ns,0.016865
+letaba_port,synth_cells,44974
+letaba_port,timed_endpoints,39216
+letaba_port,wire_length_um,299556

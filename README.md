@@ -4,13 +4,13 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 <img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r46">
 
-The picture is the routed top of r46 (commit 2c73ca6, M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout; that layout holds the read-buffer fault (Status). The routed partition of r53 (commit d76a44f) is in runs/letaba_port_final.png, and the placed top of the current RTL (r56, commit a3b4029) in runs/letaba_decap_place.png.
+The picture is the routed top of r46 (commit 2c73ca6, M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout; that layout holds the read-buffer fault (Status). The routed partition of r57 (commit f180b15) is in runs/letaba_port_final.png, and the placed top of r56 (commit a3b4029) in runs/letaba_decap_place.png.
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
 
-**Partition (`letaba_port`), on the current RTL: SIGNOFF PASS** (r53, commit d76a44f): 27 checks, setup +13.7 ps and hold +0.03 ps over both modes and every corner, 7,870 um2 of cells, 302,030 um of wire, 18.38 mW (runs/r52_r53_partition_closure.rst). r56 built it again from synthesis at commit a3b4029 and gave the same route and final timing (runs/r56_rebuild.rst). Its whole sign-off run on r56 (`signoff run signoff/letaba_port.toml --record -j 4`, 45 min) ended SIGNOFF PASS with the same 27 checks, and the figures it wrote to runs/signoff.csv are r53's to the digit.
+**Partition (`letaba_port`), on the current RTL: SIGNOFF PASS** (r57, commit f180b15): `signoff run signoff/letaba_port.toml --record -j 6` passed 27 checks with setup +16.9 ps and hold +0.6 ps over both modes and every corner, 7,868 um2 of cells, 299,556 um of wire and 18.47 mW (runs/r57_esp_end_queue.rst). Its layout is r53's flow on the RTL of f180b15, whose realigner keeps four ESP end records in place of two.
 
 **Top (`letaba_decap`): no finished layout of the current RTL.** The last finished top layout is r46's, of commit 2c73ca6, and it holds the read-buffer fault: every table write reloads the ring's read buffer, so an `RD_DATA` after `WR_KEY`, `WR_CTX`, `WR_RPL`, `INSERT`, `DELETE` or `WR_SCI` returns other data than the last `RD_REQ` read, and the buffer's ring_clk registers can sample a bus that clk_core is changing. Neither r46's layout nor its hand-off views may be used. Its sign-off run passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more checks, and failed electrical, clocks and routing, with placement as a 'tool:' row; signoff/pending describes those misses until the top's next sign-off. r56 builds the top of the current RTL again from synthesis at commit a3b4029, on r55's floorplan: it placed with setup +21.6 ps at SS, as r55 did, and its detailed route saved the layout with 7 markers after 13 iterations. eco_setup, eco, eco_hold and eco_slew ran on it, and eco_fix_slew was stopped with the session (runs/r56_rebuild.rst).
 
@@ -20,22 +20,22 @@ RTL freeze is declared at commit 7aeea4e; the later RTL changes, each made for a
 
 ## Targets
 
-Slack is at SS (0.63 V, 100 C). The partition's figures are of r53, on the current RTL; the top's, and those over both levels, are of layouts of the RTL before ebc4fa3 and are kept as the last measured. Figures after routing come from sign-off or from the flow's extraction read back as SPEF, which gave sign-off's slack to 0.1 ps. Figures before routing use estimated wires. The top's figures from r33 and r30 are on the RTL before ffdf59f.
+Slack is at SS (0.63 V, 100 C). The partition's figures are of r57, on the current RTL; the top's, and those over both levels, are of layouts of the RTL before ebc4fa3 and are kept as the last measured. Figures after routing come from sign-off or from the flow's extraction read back as SPEF, which gave sign-off's slack to 0.1 ps. Figures before routing use estimated wires. The top's figures from r33 and r30 are on the RTL before ffdf59f.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_core period, partition | 888.888 ps | setup +13.7 ps and hold +0.03 ps at sign-off, both modes, every corner | r53 (d76a44f) |
+| clk_core period, partition | 888.888 ps | setup +16.9 ps and hold +0.6 ps at sign-off, both modes, every corner | r57 (f180b15) |
 | clk_core period, top | 888.888 ps | setup and hold pass at every corner in both modes at sign-off (flow's report: setup +8.0 ps, hold +2.8 ps at SS, hold +2.0 ps at FF). Flat over both levels (scripts/own_checks.sh): setup +0.8 ps and hold +2.8 ps at SS, hold -2.9 ps at FF on a partition output into the top's out_data[241], a miss. r44: hold -1.0 ps at SS and -3.0 ps at FF | r46 (2c73ca6), r44 (7ba5c05) |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in both SDCs, sign-off's sdc check passes on the partition | r09 (d13f4b0) |
 | MAC input, fabric output, credit input | 1,600, 890, 800 ps | in the SDCs | r09 (d13f4b0) |
 | pass-through in and out, ring | 445 ps, 4.5 ns | in the SDCs | r10 (6a89cd2) |
 | cycles per AES block (`block_cycles`) | 14.0 | 14.000 on every port in both workload runs, `workload` and `workload_esp` (9,268 clk_core cycles for 662 blocks a port; 14.006 before the realigner's end queue held four records) | bench (f180b15) |
-| skew per domain | 100 ps | partition clk_core 63.2 ps, clk_q 7.5 ps at SS (r53, flow's report). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh). In shift scan_clk 324.1 ps at SS (342.4 to 666.5 ps), a miss | r53 (d76a44f), r46 (2c73ca6) |
-| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 327.6 ps, clk_q 288.4 ps at SS (r53, flow's report). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r53 (d76a44f), r46 (2c73ca6) |
+| skew per domain | 100 ps | partition clk_core 55.2 ps, clk_q 8.0 ps at SS (r57, flow's report). Over both levels at SS clk_core 86.7 ps with the five divider registers left out, clk_h 17.4 ps, each clk_q 12.7 ps, ring_clk 73.0 ps (r46's sign-off output, scripts/own_checks.sh). In shift scan_clk 324.1 ps at SS (342.4 to 666.5 ps), a miss | r57 (f180b15), r46 (2c73ca6) |
+| insertion delay | 595 ps clk_core, 714 ps divided | partition clk_core 306.4 ps, clk_q 308.0 ps at SS (r57, flow's report). Over both levels at SS clk_core 599.3 ps, a miss, clk_h 564.1 ps, clk_q up to 573.9 ps (r46's sign-off output) | r57 (f180b15), r46 (2c73ca6) |
 | core-to-divided crossing arrivals | within 60 ps | over both levels at SS clk_core to clk_h 48.9 ps, clk_h to clk_core -13.7 ps, clk_core to clk_q 5.5 ps, clk_q to clk_core -9.1 ps; at FF -43.4, 22.3, -11.0 and 13.9 ps (r46's sign-off output, flat timing). r37: 86.6 and -78.8 ps | r46 (2c73ca6) |
-| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r53). Top worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT, 24.3 ps at FF (sign-off's clocks check, routed layout) | r53 (d76a44f), r30 (d88b486) |
+| port registers against their clock's mean | 25 ps (sign-off 44 ps) | partition passes sign-off's clocks check (r57). Top worst of 1,052 clk_core port registers 17.5 ps from the mean at SS, 21.1 ps at TT, 24.3 ps at FF (sign-off's clocks check, routed layout) | r57 (f180b15), r30 (d88b486) |
 | SLVT share | 25% of cells | partition 0.7%, top 3.4%, 1.3% of all 272,563 cells (scripts/own_checks.sh, sign-off output) | r46 (2c73ca6) |
-| partition utilization | 58% | 57.9% of the core by the outline's cells (r16), 65% routed (7,870 of 12,111 um2 at sign-off) | r16 (cbb86d3), r53 (d76a44f) |
+| partition utilization | 58% | 57.9% of the core by the outline's cells (r16), 65% routed (7,868 of 12,111 um2 at sign-off) | r16 (cbb86d3), r57 (f180b15) |
 | top channel | 12 um | 11.34 um, north strip 41.82 um (DR-22) | r14 (d4ded06) |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.279% per rail; top 1.832% on VDD and 1.747% on VSS; summed 2.111% and 2.026% (scripts/own_checks.sh, ir_sum, on both levels' sign-off output) | r46 (2c73ca6) |
 | placed cells | about 120,000 (estimate: 26,000 a partition, 16,000 at the top) | 272,439: 4 x 53,472 partition (r36) and 58,551 top (r44, scripts/own_checks.sh's count), from 4 x 44,643 + 43,265 = 221,837 synthesized (r39); corrected plan in the specification (Units) | r36 (ffdf59f), r44 (7ba5c05), r39 (a2c6827) |
@@ -47,7 +47,7 @@ Every miss of the top's last sign-off has its row in signoff/pending with its fi
 * The top's layout of the current RTL has not finished (Status). Its eco_fix stages from eco_fix_slew on, its final layout and hand-off views, its sign-off, `make checks` on both levels' sign-off output and the integration figures wait for it. r56's detailed route on r55's floorplan (commit fc3ee9d) saved the layout with 7 markers after 13 iterations, all within 0.6 x 2.3 um at x 216.6 to 217.1 um, y 123.8 to 126.1 um on M2 to M4, 5 of them against VDD or VSS shapes. They lie in the channel below `u_context_ram0`'s south-west corner where the key unit's read registers meet `u_port1`'s `out_data` and `u_port2`'s `sa_req_key` pins (runs/r54_r55_column_mouths.rst). No floorplan fix for that stretch of channel has been tried; the eco_fix_slew stage splits a marker's net at the macro corner it turns round, or blocks the macro's edge where the net has no load beyond the corner.
 * r46's top sign-off (RTL before ebc4fa3) found 39 pins over the slew limit at SS, 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. The eco_fix stages for slew and markers have not yet run to a sign-off. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top (a 'tool:' row; scripts/check_legal.tcl stands in).
 * Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, in shift hold misses by 32.1 ps at SS into the partitions' chain 7 (design review DR-27), and scan_clk's skew is 324.1 ps against 100 ps, because r46's scan_clk reached the partitions' pins and the top's registers through placement's repair buffers. The flow builds a scan_clk trunk and balances it at FF in the eco_fix_shift stage, which has not yet run to a sign-off. The flat timing check fails on any clock's skew over 100 ps, scan_clk included, and has not yet run on a sign-off output with that rule.
-* When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On the partition that route held 417 markers that a router in a new session did not find (r53, r56); the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
+* When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On the partition that route held 417 markers on r53 and r56 and 226 on r57, which a router in a new session did not find; the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
 * The reference model differs from the specification and the RTL for cut IP headers, which the generated cases do not reach: `parse_ipv4` calls every IPv4 header under 20 bytes MALFORMED, where a version-4 header with another protocol is CLEAR once 16 bytes have arrived, and a non-4 version cut within the first 8 bytes is CLEAR in the model and MALFORMED in the RTL; `parse_ipv6` needs all 40 header bytes and never reads the version, so an IPv6 EtherType with another version is not CLEAR in the model.
 * The integration notes' insertion, clock, slack, power and IR tables stay empty until the top's sign-off on the current RTL (scripts/integration_figures.py writes them). doc/pins_letaba_port.csv equals the pin order of r56's routed partition, and doc/pins_letaba_decap.csv that of r56's placed top (`PIN_ORDER_STAGE=place`; pins do not move after the floorplan); `make pin-order` has not yet run on a routed top of the current RTL.
 * runs/r24_floorplan.patch, a floorplan trial that the layout does not use, stays outside the build and CI; it applies to flow/letaba_decap/floorplan.tcl at commit 51495ec.
