@@ -157,7 +157,7 @@ The planned counts are the estimates from which the floorplan was first drawn, w
 
 Most of the difference is in registers. Synthesis maps every register to ``DFFHQNx1``, whose only output is inverted, so a register that stores bits and passes them on unchanged (FIFO, queue, pipeline and pin registers) takes a flip-flop and an inverter for each bit, where the estimates counted about one cell. The partition holds 7,244 inverters and the top 5,444. Scan insertion swaps each flip-flop for a scan flip-flop (``SDFH``) one for one, which adds area but no cells.
 
-The units take 6,222.6 um2 in the partition and 6,452.4 um2 at the top. Once the partition is flattened, 33 cells of ``ghash`` drive nothing and are removed, and one tie cell is added at each level, so the written netlists hold 44,974 and 43,249 cells. Sign-off's size check reads these netlists against the 52,000 cells for the partition and 32,000 for the top in the locked limits, and passes a netlist of up to 1.5 times that, buffers and ties aside. The partition passes it (r56); the top's last sign-off run that read it, r46's, was of the RTL before ebc4fa3 and passed it.
+The units take 6,222.6 um2 in the partition and 6,452.4 um2 at the top. Once the partition is flattened, 33 cells of ``ghash`` drive nothing and are removed, and one tie cell is added at each level, so the written netlists hold 44,974 and 43,249 cells. Sign-off's size check reads these netlists against the 52,000 cells for the partition and 32,000 for the top in the locked limits, and passes a netlist of up to 1.5 times that, buffers and ties aside. The partition passes it (r57); the top's last sign-off run that read it, r46's, was of the RTL before ebc4fa3 and passed it.
 
 Placement, the clock tree and the repair stages add the buffers below, and the flow removes one tie cell of each netlist. ``scripts/placed_by_origin.tcl`` counted them on r39's final databases, whose totals equal r36's partition and r37's top. The top's clock tree includes the 21 trunk, SRAM clock and divider repeater buffers that its clock script places. Taps (1,636 and 6,773) and fill are not counted.
 

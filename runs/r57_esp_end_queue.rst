@@ -37,3 +37,88 @@ the probe reached that.
 ``make unit`` passes. The realigner mutant that drops ``~esp_end_stage`` from ``in_ready`` is
 still killed by tests/unit/realigner_stream_tb.v, now at ``FAIL frame 4 byte 0``. ``signoff run
 --only mutants`` on the top passed (958 s) with the survivor at realigner.v:157 as before.
+
+Partition
+---------
+
+The partition's RTL changed, so r57 builds both levels again from synthesis on f180b15 with
+r53's partition flow and r55's top floorplan, 8 threads a stage and 12 for the detailed router.
+Synthesis wrote 44,974 cells (45,006 in the units), and scan swapped 9,634 flops into 8 chains
+(1,196 x 6 and 1,192 on clk_core, 1,266 on clk_q). The detailed route read 22,733, 3,268, 2,675,
+166, 41, 3, 3 and 0 violations after iterations 0 to 7. The eco stage's route read 19,038 down
+to 0 after iteration 7, eco_split stopped twice on DRT-1231 and ended with 226 markers, and
+eco_split_route routed them clean in a session of its own. The final report (flow/report.tcl):
+
+.. code-block:: text
+
+   final_slow: slow setup wns 8.9 tns 0.0, slow hold wns 10.7 tns 0.0
+   final_slow: clock clk_core slow sinks 8371 insertion 306.4 mean 283.3 min 251.2 skew 55.2 ps
+   final_slow: clock clk_q slow sinks 1266 insertion 308.0 mean 304.4 min 300.0 skew 8.0 ps
+   final_fast: fast setup wns 162.1 tns 0.0, fast hold wns 0.6 tns 0.0
+
+``scripts/placed_by_origin.tcl`` on the final database counts 53,621 placed cells: 44,973 from
+the netlist, 2,291 of the clock tree, 4,223 hold buffers, 1,538 other repair buffers, 524 port
+buffers and 72 tie cells; taps (1,636) and fill apart. The pin order written from the final
+layout (scripts/pin_order.tcl) equals doc/pins_letaba_port.csv.
+
+``signoff run signoff/letaba_port.toml --record -j 6`` (24 min, beside the top's stages):
+
+.. code-block:: text
+
+   figures: bench_block_cycles=14 synth_cells=44974 die_area_um2=12350 core_area_um2=12111 cell_area_um2=7868.1 wire_length_um=2.9956e+05 power_mw=18.474 period_ns=0.88889 setup_slack_ns=0.016865 hold_slack_ns=0.000629 timed_endpoints=39216 exceptions=8 excepted_endpoints=164 max_delays_ns=0.88889
+   SIGNOFF PASS letaba_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - r53 (RTL before f180b15)
+     - r57
+   * - synthesized cells
+     - 44,726
+     - 44,974
+   * - setup, hold at sign-off
+     - +13.7 ps, +0.03 ps
+     - +16.9 ps, +0.6 ps
+   * - cell area, wire
+     - 7,870 um2, 302,026 um
+     - 7,868 um2, 299,556 um
+   * - power
+     - 18.38 mW
+     - 18.47 mW
+   * - clk_core insertion, skew at SS
+     - 327.6 ps, 63.2 ps
+     - 306.4 ps, 55.2 ps
+
+Top
+---
+
+The top's netlist is r56's (43,249 cells; scan swapped 12,038 flops into 8 chains), and its
+stages read r57's partition views. Its figures at SS before the detailed route, against r56's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r56
+     - r57
+   * - placed, setup
+     - +21.6 ps
+     - +8.6 ps
+   * - after the tree (cts), setup and hold
+     - +24.9 ps, +9.9 ps
+     - +21.5 ps, +10.0 ps
+   * - global route after repair (grt), setup and hold
+     - +30.6 ps, +10.0 ps
+     - +29.7 ps, +10.2 ps
+   * - FF hold, func (grt_hold) and shift (grt_shift)
+     - +4.7 ps, +3.9 ps
+     - +5.0 ps, +2.5 ps
+   * - signal nets' global route
+     - no overflow, 1,392,182 um
+     - no overflow, 1,385,128 um
+
+Before its repair the global route read setup -280.8 ps at SS, which the grt stage's repair took
+to +29.7 ps with 907 buffers and 160 resized cells. The pin order written from the placed top
+(``PIN_ORDER_STAGE=place``, with the partition's table of this run) equals
+doc/pins_letaba_decap.csv, and runs/letaba_decap_place.png is r57's placed top.

@@ -4,7 +4,7 @@ Letaba-DECAP decrypts four 10GbE ports of a packet broker before filtering. Each
 
 <img src="runs/letaba_decap_final.png" width="460" alt="letaba_decap routed, r46">
 
-The picture is the routed top of r46 (commit 2c73ca6, M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout; that layout holds the read-buffer fault (Status). The routed partition of r57 (commit f180b15) is in runs/letaba_port_final.png, and the placed top of r56 (commit a3b4029) in runs/letaba_decap_place.png.
+The picture is the routed top of r46 (commit 2c73ca6, M2 to M7, signal wires only), drawn by scripts/layout_image.py from its final layout; that layout holds the read-buffer fault (Status). The routed partition of r57 (commit f180b15) is in runs/letaba_port_final.png, and the placed top of r57 (commit f180b15) in runs/letaba_decap_place.png.
 
 ## Status
 
