@@ -118,7 +118,7 @@ stages read r57's partition views. Its figures at SS before the detailed route, 
      - no overflow, 1,392,182 um
      - no overflow, 1,385,128 um
 
-Before its repair the global route read setup -280.8 ps at SS, which the grt stage's repair took
-to +29.7 ps with 907 buffers and 160 resized cells. The pin order written from the placed top
+Before its repair the global route read setup -280.8 ps at SS, and the grt stage's repair took it
+to +29.7 ps (its repair_design put 907 buffers into 587 nets and resized 160 cells). The pin order written from the placed top
 (``PIN_ORDER_STAGE=place``, with the partition's table of this run) equals
 doc/pins_letaba_decap.csv, and runs/letaba_decap_place.png is r57's placed top.
