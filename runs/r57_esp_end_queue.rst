@@ -122,3 +122,24 @@ Before its repair the global route read setup -280.8 ps at SS, and the grt stage
 to +29.7 ps (its repair_design put 907 buffers into 587 nets and resized 160 cells). The pin order written from the placed top
 (``PIN_ORDER_STAGE=place``, with the partition's table of this run) equals
 doc/pins_letaba_decap.csv, and runs/letaba_decap_place.png is r57's placed top.
+
+The detailed route (12 threads) read 46,189, 13,750, 11,179, 3,731, 2,680 and 2,272 violations
+after iterations 0 to 5, against r56's 36,917, 7,946, 6,055, 1,056, 534 and 372, and its
+iterations took 6 to 25 minutes each. It was stopped in iteration 6: at that pace it could not end
+within the session, and its counts follow r54's, which did not converge (2,127 after iteration 8).
+No route.odb was saved; the global-route databases stay in the build cache.
+
+Of the 2,272 markers after iteration 5 (reports/route_drc.rpt-5.rpt, drawn over r57's global-route
+layout in runs/r57_route_drc.png), about 1,800 lie in the channel at x 200 to 225 um and y 116 to
+128 um, between the south mouth of key bank 0's column (x 184 to 206 um) and
+``u_context_ram0``'s south-west corner (206.2, 127.4 um), above ``u_port1``'s north pins, and
+about 390 at the column's north mouth (y 210 to 220 um). They are shorts (870), end-of-line
+keep-outs (828) and spacing markers on M2 to M4, between the key bus (``pin_key_data``), the
+partitions' ``sa_req_key`` and ``out_data`` pins, clock leaf nets and repair buffers' nets, and 115
+of those in the channel involve VDD or VSS, whose M2 to M5 via stacks stand at every rail under
+each M5 strap pair (at x 200.6, 206.0, 211.4 and 216.8 um there). The placed cells cover 26.7% of
+the channel at x 200 to 215 um, against 32.9% at x 160 to 175 um and 25.1% at x 240 to 255 um, so
+the cells' density does not single the place out; the wires that meet there do. r53, r55 and r56
+kept their last markers at the same place, and with the same netlist and floorplan the count after
+iteration 5 went from 372 (r56) to 2,272 on new partition views, so the floorplan at that mouth has
+no margin. No fix has been tried in this run.
