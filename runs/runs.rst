@@ -626,6 +626,26 @@ Every run that decided something, newest last. Figures are at the SS corner (0.6
      - 0
      - 7 after 13 iterations
      - 445.824 x 253.800
+   * - r57
+     - letaba_port
+     - f180b15
+     - rebuilt from synthesis on the RTL whose realigner keeps four ESP end records; route clean after iteration 7, eco_split 226 markers routed clean by eco_split_route; sign-off SIGNOFF PASS, 27 checks
+     - +16.9 (sign-off)
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 7,868.1 cells
+   * - r57
+     - letaba_decap
+     - f180b15
+     - rebuilt from synthesis on r57's partition views and r55's floorplan; global route +29.7 ps at SS, no overflow; detailed route 2,272 violations after iteration 5, 1,800 of them in the channel below key bank 0's column, stopped
+     - +29.7 (global route)
+     - 0
+     -
+     - 0
+     - 2,272 after 6 iterations
+     - 445.824 x 253.800
 
 Results by run
 --------------
@@ -643,6 +663,8 @@ r52 built the partition on the repaired RTL with global placement held to 60% de
 r54 moved the SRAM row off the M5 straps and routed worse, with its markers at both mouths of key bank 0's logic column; r55 centred the row again and ran the pin-edge row cut 5.4 um past each SRAM's ends, which cleared the north mouth and left 76 violations after iteration 9 in the channel below ``u_context_ram0``, and 7 after its guide-tile iterations 10 to 12 (runs/r54_r55_column_mouths.rst); its eco_fix stages had not finished when the session ended.
 
 r56 rebuilt both levels from synthesis at a3b4029 after the build folder was lost with the machine: the partition repeated r53 to the figure and its sign-off ended SIGNOFF PASS again (27 checks); the top repeated r55's route counts to iteration 9 and saved its route with 7 markers in one 0.6 x 2.3 um box beside supply shapes below ``u_context_ram0``, and its eco_fix_slew stage was cut off with the session (runs/r56_rebuild.rst).
+
+r57 rebuilt both levels on f180b15, whose realigner keeps four ESP end records. The partition routed clean and its sign-off ended SIGNOFF PASS (27 checks; setup +16.9 ps, hold +0.6 ps); the top, on r57's partition views and the same floorplan, read 2,272 violations after detailed-route iteration 5 against r56's 372, most of them in the channel below key bank 0's column, and was stopped (runs/r57_esp_end_queue.rst).
 
 .. list-table::
    :header-rows: 1
@@ -727,12 +749,12 @@ r56 rebuilt both levels from synthesis at a3b4029 after the build folder was los
      - r39: ``make handoff`` from synthesis after the build folder was lost, both levels to the figure of r36 and r37 (top: placed +8.4 ps, routed one marker after iteration 30, -18.5 ps after the SLVT swaps). r40: the eco_fix scripts on r39's partition outside its flow, 108 hold buffers routed clean after 3 iterations. r41: the eco_fix stages on r39's top with ECO_FIX=1: 105 slew buffers, setup +5.4 ps, 236 hold buffers on misses that nets without wires inflated, the router's pass at 4,164 violations after iteration 1 and restarted by DRT-1231, stopped. r42: the stages routing each its own edits, on r39's partition, clean after each stage (51 hold buffers in the last)
      - r39 to r42, a2c6827, 69131e4, 9dc1ba0
 
-Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r56, equal to r53's, the top's from r46), written by ``signoff run --record``.
+Each run is recorded in runs/, with its table in runs/runs.rst. runs/signoff.csv holds the sign-off figures of both levels (the partition's from r57, the top's from r46), written by ``signoff run --record``.
 
 Layout pictures
 ---------------
 
-The picture is the top after placement (run r56, commit a3b4029, 445.8 x 253.8 um, made by scripts/layout_image.py), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row with its 22 um logic columns, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r53, commit d76a44f, M4 to M7) is in runs/letaba_port_final.png, and the routed top (run r46, commit 2c73ca6, on the RTL before ebc4fa3, M2 to M7, signal wires only) in runs/letaba_decap_final.png.
+The picture is the top after placement (run r57, commit f180b15, 445.8 x 253.8 um, made by scripts/layout_image.py), with the four partitions along the south edge, the channel above them at half its rows under the SRAMs, the SRAM row with its 22 um logic columns, the north strip with the merger fenced along its north edge (its combinational cells with it) and the pass-through stages at its ends, and the supply grid hidden. The routed partition (run r57, commit f180b15, M4 to M7) is in runs/letaba_port_final.png, and the routed top (run r46, commit 2c73ca6, on the RTL before ebc4fa3, M2 to M7, signal wires only) in runs/letaba_decap_final.png.
 
 RTL changes after the freeze
 ----------------------------
@@ -777,13 +799,13 @@ The top bench cannot see the first of these, since the sequencer never sends two
 
 Other open items, each also in signoff/pending where sign-off can name it:
 
-* No top layout of the current RTL has finished. The last finished one is r46's (commit 2c73ca6), which holds the read-buffer fault that ebc4fa3 repaired. r56 builds the current RTL again on r55's floorplan (runs/r56_rebuild.rst).
+* No top layout of the current RTL has finished. The last finished one is r46's (commit 2c73ca6), which holds the read-buffer fault that ebc4fa3 repaired. r57 built the current RTL on r55's floorplan, and its detailed route was stopped at 2,272 violations after iteration 5 (runs/r57_esp_end_queue.rst).
 * r46's top sign-off: 39 pins over the 0.32 ns slew limit at SS, 25 at TT and 53 at FF (placement's repair buffers driving one load 75 to 101 um away, and three BUFx24 high-fanout nets); clock slew 78.5 ps at TT against 60 ps on 3 pins of one scoreboard leaf, whose BUFx12f repeater did not bring it down; one router marker, net ``_13562_`` round ``u_context_ram0``'s south-west corner. eco_fix_slew now splits a marker's net at the macro corner (r46's trial outside the flow routed clean in 2 iterations) and sizes, buffers, splits or widens signal nets over 288 ps; neither has yet run to a sign-off. The placement check stays a 'tool:' row (check_placement's range error on the top's cut rows).
 * Flat timing on r46's sign-off output (scripts/own_checks.sh): clk_core insertion 599.3 ps against 595 ps; hold -2.9 ps at FF on a partition output into the top's ``out_data[241]``; in shift, hold -32.1 ps at SS into the partitions' chain 7 and scan_clk skew 324.1 ps (342.4 to 666.5 ps), since the top's scan_clk ran through placement's repair buffers. The eco_fix_shift stage builds a scan_clk trunk and balances it at FF; it has not yet run to a sign-off. The flat timing check counts scan_clk's skew since 9aa471c and has not yet run on a sign-off output since.
-* The top's detailed route gathers its markers at the two mouths of key bank 0's logic column, at the ends of ``u_context_ram0``'s pin edge (r30, r36, r46 to r55). With the pin-edge row cut run 5.4 um past the SRAMs' ends (r55, fc3ee9d), the north mouth cleared and 76 violations were left after iteration 9, most in the channel below that SRAM; r55's guide-tile iterations 10 to 12 took them to 7 (runs/r54_r55_column_mouths.rst). No fix for the channel below the SRAM has been tried.
-* About 272,000 placed cells against about 120,000 (4 x 53,547 in the partition, r56; 58,551 at the top, r44).
+* The top's detailed route gathers its markers at the two mouths of key bank 0's logic column, at the ends of ``u_context_ram0``'s pin edge (r30, r36, r46 to r55). With the pin-edge row cut run 5.4 um past the SRAMs' ends (r55, fc3ee9d), the north mouth cleared and 76 violations were left after iteration 9, most in the channel below that SRAM; r55's guide-tile iterations 10 to 12 took them to 7 (runs/r54_r55_column_mouths.rst). On r57's partition views the same floorplan read 2,272 after iteration 5, about 1,800 of them in the channel at x 200 to 225 um between the column's south mouth and the SRAM's corner, above ``u_port1``'s north pins (runs/r57_esp_end_queue.rst). No fix for that stretch of channel has been tried.
+* About 272,000 placed cells against about 120,000 (4 x 53,621 in the partition, r57; 58,551 at the top, r44).
 * On the floorplan of DR-24 the top places timing-driven only, since its routability-driven placement did not converge (GPL-1010 after 22 rounds of cell inflation, r17). A partial placement blockage makes the global placer diverge when fences are present (r25: it counted the blockage's area into every fence).
 * The global-route hold stages of both levels repair with plain buffers only.
-* The partition's setup margin at sign-off is +13.7 ps and its hold margin +0.03 ps (r53, r56): the hold swaps of eco_hold, eco_slew and eco_split_hold each stop at a slack of 0 at FF.
-* An ECO stage's router that stops on DRT-1231 is called again in the same session, and on the partition that route held 417 markers that a router in a new session did not find (r53, r56). The partition's eco_split_route stage routes again in a session of its own; the top's ECO stages still restart in the same session.
+* The partition's setup margin at sign-off is +16.9 ps and its hold margin +0.6 ps (r57): the hold swaps of eco_hold, eco_slew and eco_split_hold each stop at a slack of 0 at FF.
+* An ECO stage's router that stops on DRT-1231 is called again in the same session, and on the partition that route held 417 markers on r53 and r56 and 226 on r57, which a router in a new session did not find. The partition's eco_split_route stage routes again in a session of its own; the top's ECO stages still restart in the same session.
 * Still repeated in the flow: the eco_fix stages' own session opening, open-net check and reading of the slew report (flow/eco_fix_lib.tcl, flow/letaba_decap/eco_fix_slew.tcl), the hold swaps of eco_hold, which step one flavour slower and stop at the first cell swapped on each path, and the two levels' supply grids.

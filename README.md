@@ -12,11 +12,11 @@ The design is **not signed off**: the partition is, the top is not.
 
 **Partition (`letaba_port`), on the current RTL: SIGNOFF PASS** (r57, commit f180b15): `signoff run signoff/letaba_port.toml --record -j 6` passed 27 checks with setup +16.9 ps and hold +0.6 ps over both modes and every corner, 7,868 um2 of cells, 299,556 um of wire and 18.47 mW (runs/r57_esp_end_queue.rst). Its layout is r53's flow on the RTL of f180b15, whose realigner keeps four ESP end records in place of two.
 
-**Top (`letaba_decap`): no finished layout of the current RTL.** The last finished top layout is r46's, of commit 2c73ca6, and it holds the read-buffer fault: every table write reloads the ring's read buffer, so an `RD_DATA` after `WR_KEY`, `WR_CTX`, `WR_RPL`, `INSERT`, `DELETE` or `WR_SCI` returns other data than the last `RD_REQ` read, and the buffer's ring_clk registers can sample a bus that clk_core is changing. Neither r46's layout nor its hand-off views may be used. Its sign-off run passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more checks, and failed electrical, clocks and routing, with placement as a 'tool:' row; signoff/pending describes those misses until the top's next sign-off. r56 builds the top of the current RTL again from synthesis at commit a3b4029, on r55's floorplan: it placed with setup +21.6 ps at SS, as r55 did, and its detailed route saved the layout with 7 markers after 13 iterations. eco_setup, eco, eco_hold and eco_slew ran on it, and eco_fix_slew was stopped with the session (runs/r56_rebuild.rst).
+**Top (`letaba_decap`): no finished layout of the current RTL.** The last finished top layout is r46's, of commit 2c73ca6, and it holds the read-buffer fault: every table write reloads the ring's read buffer, so an `RD_DATA` after `WR_KEY`, `WR_CTX`, `WR_RPL`, `INSERT`, `DELETE` or `WR_SCI` returns other data than the last `RD_REQ` read, and the buffer's ring_clk registers can sample a bus that clk_core is changing. Neither r46's layout nor its hand-off views may be used. Its sign-off run passed slack at every corner in both modes, DRC, LVS, IR, power and 18 more checks, and failed electrical, clocks and routing, with placement as a 'tool:' row; signoff/pending describes those misses until the top's next sign-off. r57 built the top of the current RTL (commit f180b15) on r57's partition views and r55's floorplan: placed with setup +8.6 ps at SS, and +29.7 ps with no overflow after repair on the global route, but its detailed route read 2,272 violations after iteration 5 (r56 on the same floorplan: 372) and was stopped, with about 1,800 of them in the channel between the south mouth of key bank 0's column and `u_context_ram0`'s south-west corner (runs/r57_esp_end_queue.rst).
 
 The current RTL has the repairs of ebc4fa3: the read buffer is loaded only by an `RD_REQ` (`ring_request`), an ESP ciphertext under 2 bytes is MALFORMED with its ICV result not taken (`gcm_sequencer`), and a MACsec SL byte with bit 7 or 6 set, or a MACsec frame too short for its SecTAG, secure data and ICV, is MALFORMED whatever its lookup (`frame_parser`). The project's bench has a case for each that fails on the RTL before ebc4fa3 (tests/cases: `read_buffer`, `esp`, `macsec`).
 
-RTL freeze is declared at commit 7aeea4e; the later RTL changes, each made for a report of a layout or of a fault against the specification, are listed in runs/runs.rst (RTL changes after the freeze). Every run is recorded in runs/, with its table and results in runs/runs.rst. runs/signoff.csv holds the figures written by `signoff run --record`: the partition's from r56 (current RTL), the top's from r46 (RTL before ebc4fa3).
+RTL freeze is declared at commit 7aeea4e; the later RTL changes, each made for a report of a layout or of a fault against the specification, are listed in runs/runs.rst (RTL changes after the freeze). The last, f180b15, gives the realigner's ESP end queue four records, because with ESP frames on all four ports the AES engine lost one accept a pass (`block_cycles` 14.006 on the bench case `workload_esp`). Every run is recorded in runs/, with its table and results in runs/runs.rst. runs/signoff.csv holds the figures written by `signoff run --record`: the partition's from r57 (current RTL), the top's from r46 (RTL before ebc4fa3).
 
 ## Targets
 
@@ -44,12 +44,12 @@ Slack is at SS (0.63 V, 100 C). The partition's figures are of r57, on the curre
 
 Every miss of the top's last sign-off has its row in signoff/pending with its figures; runs/runs.rst (Open items in detail) and the run records give the runs behind each.
 
-* The top's layout of the current RTL has not finished (Status). Its eco_fix stages from eco_fix_slew on, its final layout and hand-off views, its sign-off, `make checks` on both levels' sign-off output and the integration figures wait for it. r56's detailed route on r55's floorplan (commit fc3ee9d) saved the layout with 7 markers after 13 iterations, all within 0.6 x 2.3 um at x 216.6 to 217.1 um, y 123.8 to 126.1 um on M2 to M4, 5 of them against VDD or VSS shapes. They lie in the channel below `u_context_ram0`'s south-west corner where the key unit's read registers meet `u_port1`'s `out_data` and `u_port2`'s `sa_req_key` pins (runs/r54_r55_column_mouths.rst). No floorplan fix for that stretch of channel has been tried; the eco_fix_slew stage splits a marker's net at the macro corner it turns round, or blocks the macro's edge where the net has no load beyond the corner.
+* The top's layout of the current RTL has not finished (Status). Its detailed route, ECO and eco_fix stages, final layout and hand-off views, its sign-off, `make checks` on both levels' sign-off output and the integration figures wait for it. On r55's floorplan (commit fc3ee9d) the top's route gathers its markers in the channel below key bank 0's column and `u_context_ram0`'s south-west corner, where the key bus and the key unit's read registers meet `u_port1`'s `out_data` and `sa_req_key` pins: r56 saved its route there with 7 markers after 13 iterations, and r57, on new partition views, read 2,272 after iteration 5, about 1,800 of them at x 200 to 225 um, y 116 to 128 um, 115 of those against the supply grid's M2 to M5 via stacks (runs/r57_route_drc.png). No floorplan fix for that stretch of channel has been tried; the eco_fix_slew stage splits a marker's net at the macro corner it turns round, or blocks the macro's edge where the net has no load beyond the corner.
 * r46's top sign-off (RTL before ebc4fa3) found 39 pins over the slew limit at SS, 3 clock pins at 78.5 ps against 60 ps at TT on one scoreboard leaf, and one router marker where net `_13562_` rounds `u_context_ram0`'s south-west corner. The eco_fix stages for slew and markers have not yet run to a sign-off. Its placement check gives no verdict, because the tool's check_placement stops with a range error on the top (a 'tool:' row; scripts/check_legal.tcl stands in).
 * Over both levels (scripts/own_checks.sh on r46's sign-off output) clk_core's insertion is 599.3 ps against 595 ps, hold misses by 2.9 ps at FF on a partition output into a top register, in shift hold misses by 32.1 ps at SS into the partitions' chain 7 (design review DR-27), and scan_clk's skew is 324.1 ps against 100 ps, because r46's scan_clk reached the partitions' pins and the top's registers through placement's repair buffers. The flow builds a scan_clk trunk and balances it at FF in the eco_fix_shift stage, which has not yet run to a sign-off. The flat timing check fails on any clock's skew over 100 ps, scan_clk included, and has not yet run on a sign-off output with that rule.
 * When a pin without an access point (DRT-1231) stops an ECO stage's router, the flow takes that net's wires away and calls the router again in the same session. On the partition that route held 417 markers on r53 and r56 and 226 on r57, which a router in a new session did not find; the partition's eco_split_route stage routes again in a session of its own, while the top's ECO stages (flow/eco_fix_lib.tcl) still restart in the same session, and route every scan-enable net whole so as not to meet DRT-1231.
 * The reference model differs from the specification and the RTL for cut IP headers, which the generated cases do not reach: `parse_ipv4` calls every IPv4 header under 20 bytes MALFORMED, where a version-4 header with another protocol is CLEAR once 16 bytes have arrived, and a non-4 version cut within the first 8 bytes is CLEAR in the model and MALFORMED in the RTL; `parse_ipv6` needs all 40 header bytes and never reads the version, so an IPv6 EtherType with another version is not CLEAR in the model.
-* The integration notes' insertion, clock, slack, power and IR tables stay empty until the top's sign-off on the current RTL (scripts/integration_figures.py writes them). doc/pins_letaba_port.csv equals the pin order of r56's routed partition, and doc/pins_letaba_decap.csv that of r56's placed top (`PIN_ORDER_STAGE=place`; pins do not move after the floorplan); `make pin-order` has not yet run on a routed top of the current RTL.
+* The integration notes' insertion, clock, slack, power and IR tables stay empty until the top's sign-off on the current RTL (scripts/integration_figures.py writes them). doc/pins_letaba_port.csv equals the pin order of r57's routed partition, and doc/pins_letaba_decap.csv that of r57's placed top (`PIN_ORDER_STAGE=place`; pins do not move after the floorplan); `make pin-order` has not yet run on a routed top of the current RTL.
 * runs/r24_floorplan.patch, a floorplan trial that the layout does not use, stays outside the build and CI; it applies to flow/letaba_decap/floorplan.tcl at commit 51495ec.
 
 Four mutants survive the top bench, which is the bench that sign-off's mutants check runs. Three are killed by unit benches (`make unit`), each seen to fail with the mutation applied to a copy of the RTL and to pass on the RTL itself. Sign-off does not count them, since its check runs only the top bench. The fourth has no legal killing test.
